@@ -1,0 +1,434 @@
+Suhl-SDE specification
+======================
+
+Suhl-SDE is the depth engine of a driver-assistance vision SoC. It takes one
+rectified pair of 8-bit left and right luma pixels per cycle, removes the local
+mean over 9x9 pixels, filters each eye with fixed 17-tap even and odd Gabor
+filters, and compares the left eye against the right eye at ``LANES`` offsets
+8 pixels apart. Each lane measures the phase difference without unwrapping,
+divides, looks up an arctangent and scales the result to 1/16 pixel. A selector
+keeps the reliable lane whose magnitudes match best, and an output FIFO absorbs
+downstream stalls.
+
+The phase method, the reliability test and the 9-bit and 19-bit widths follow
+"High Performance Stereo Computation Architecture" (Diaz, Ros, Mota, Ortigosa,
+del Pino), sections 2 and 3. We implement it on ASAP7 as one flat block closed
+at 1.47 GHz (0.680 ns), with 16 ``fakeram_256x128`` macros for the line buffer
+and 4 ``fakeram_256x64`` macros for the output FIFO.
+
+This document is the specification that the reference model (``model/``), the
+RTL and the testbench are written from. Port and register behaviour in detail is
+in the interface notes (``doc/interface.rst``).
+
+Names
+-----
+
+============================  =================================================
+Item                          Name
+============================  =================================================
+level, top module             ``suhl_sde``
+sign-off configuration        ``signoff/suhl_sde.toml``
+SDC clocks                    ``clk`` (port ``clk``), ``reg_clk`` (generated
+                              from ``clk``), ``tck`` (port ``tck``)
+modes                         ``func``, ``shift``, ``capture``, ``bist``
+sizing parameter              ``LANES`` on ``suhl_sde`` (3 to 7)
+throughput figure             ``FIGURE row_cycles N`` from the workload run
+============================  =================================================
+
+Ports
+-----
+
+=====================  ==========  ======  ============  ==========================
+Port                   Direction   Edge    Clock         Budget outside
+=====================  ==========  ======  ============  ==========================
+``clk``                in          south                 core clock, 0.680 ns
+``rst_n``              in          south   ``clk``       asynchronous assert
+``reg_rst_n``          in          south   ``reg_clk``   asynchronous assert
+``pix_valid``          in          west    ``clk``       40% of 0.680 ns
+``pix_ready``          out         west    ``clk``       40%
+``pix_data[15:0]``     in          west    ``clk``       40%, ``[7:0]`` left,
+                                                         ``[15:8]`` right
+``pix_sof``            in          west    ``clk``       40%, first pixel of a frame
+``pix_eol``            in          west    ``clk``       40%, last pixel of a row
+``pix_eof``            in          west    ``clk``       40%, last pixel of a frame
+``res_valid``          out         east    ``clk``       40%
+``res_ready``          in          east    ``clk``       40%
+``res_data[31:0]``     out         east    ``clk``       40%
+``axil_clk_en``        in          south   ``clk``       50% of 0.680 ns
+``axil_*`` (AXI4-Lite) in/out      south   ``reg_clk``   50% of 1.360 ns
+``tck``                in          south                 20 ns test clock
+``trst_n``             in          south   ``tck``       asynchronous assert
+``tms``, ``tdi``       in          south   ``tck``       50% of 20 ns
+``tdo``                out         south   ``tck``       5 ns of its 10 ns window
+``scan_en``            in          south   shift clocks  50% of 10 ns
+``scan_mode``          in          south   static
+``scan_in[15:0]``      in          south   shift clocks  50% of 10 ns
+``scan_out[15:0]``     out         south   shift clocks  50% of 10 ns
+=====================  ==========  ======  ============  ==========================
+
+The AXI4-Lite ports are ``axil_awvalid``, ``axil_awready``, ``axil_awaddr[11:0]``,
+``axil_wvalid``, ``axil_wready``, ``axil_wdata[31:0]``, ``axil_wstrb[3:0]``,
+``axil_bvalid``, ``axil_bready``, ``axil_bresp[1:0]``, ``axil_arvalid``,
+``axil_arready``, ``axil_araddr[11:0]``, ``axil_rvalid``, ``axil_rready``,
+``axil_rdata[31:0]`` and ``axil_rresp[1:0]``. There are no protection inputs.
+
+``pix_sof`` is not in the requirements' port list. We added it because without a
+start-of-frame mark the block cannot realign to the source after a reset, a BIST
+run or an abort in mid-frame.
+
+Result word
+~~~~~~~~~~~
+
+===========  ================================================================
+Bits         Field
+===========  ================================================================
+``[15:0]``   disparity, signed, in 1/16 pixel; 0 when not reliable
+``[23:16]``  confidence, 0 to 255; 0 when not reliable
+``[24+:3]``  index of the selected lane; 0 when not reliable
+``[27]``     0
+``[28]``     start of frame (first result of a frame)
+``[29]``     end of frame (last result of a frame)
+``[30]``     end of row (last result of a row)
+``[31]``     reliable
+===========  ================================================================
+
+Disparity is positive when a feature of the right image lies to the left of the
+same feature in the left image: with ``R(x) = L(x + d)`` the true disparity is
+``d``.
+
+Clocks, resets and modes
+------------------------
+
+* ``clk`` clocks the datapath, all 20 macros, the BIST engine and the status
+  logic.
+* ``reg_clk`` is ``clk`` through one integrated clock gate whose enable is the
+  pin ``axil_clk_en``, with no register in between. The SoC asserts
+  ``axil_clk_en`` in every other ``clk`` cycle, as AMBA's ACLKEN does, so the
+  register clock is half the core clock and rises on the same ``clk`` edge at
+  which the SoC's AXI master launches and samples. The gate's test enable is
+  ``scan_en``. ``reg_clk`` is a generated clock on the gate's output (edges 1, 2
+  and 5 of ``clk``).
+* ``tck`` is asynchronous to both and clocks the TAP and its data registers.
+  ``tdo`` is launched on the falling edge.
+
+Each domain has its own reset:
+
+* ``rst_n`` passes a two-flop synchroniser on ``clk`` and then resets the
+  datapath, the line-buffer and FIFO state, the BIST engine and the status
+  registers synchronously (ASAP7's scan flops have no asynchronous reset). The
+  same registered reset gates ``pix_ready`` and ``res_valid``, so the ports close
+  two or three cycles after ``rst_n`` falls, on a ``clk`` edge, and open in the
+  first cycle in which the logic behind them is out of reset. Until the
+  synchronised reset arrives, the block handles transfers normally. After a
+  reset the block discards input pixels until one with ``pix_sof``.
+* ``reg_rst_n`` passes a two-flop synchroniser on ``reg_clk`` and resets the
+  register file and the AXI interface. Its registered reset gates the AXI ready
+  and valid outputs in the same way. A register reset alone does not disturb a
+  frame in flight, because the datapath works from shadow copies taken at the
+  frame start.
+* ``trst_n`` resets the TAP without any ``tck`` edge. The TAP state, the
+  instruction register and the MBIST_CTRL register are flops with a true
+  asynchronous reset (``ASYNC_DFFHx2``), each with its own scan multiplexer in
+  front of D, so that the TAP holds Test-Logic-Reset and a BIST request of 0
+  from the moment ``trst_n`` falls until the first ``tck`` edge after its
+  release. The release of ``trst_n`` is timed as a ``tck`` input.
+* With ``scan_mode`` high the reset synchronisers are bypassed, so the reset pins
+  control the flops directly.
+
+=========  ============  ===========  ========================  ===================
+Mode       ``scan_mode`` ``scan_en``  BIST owns the memories     Clocks
+=========  ============  ===========  ========================  ===================
+func       0             0            0                         ``clk`` 0.680 ns,
+                                                                ``reg_clk`` 1.360 ns,
+                                                                ``tck`` 20 ns
+shift      1             1            0                         all 10 ns, from
+                                                                the tester
+capture    1             0            0                         as func
+bist       0             0            1                         as func
+=========  ============  ===========  ========================  ===================
+
+Crossings
+~~~~~~~~~
+
+================================  ==============  ==============================
+Signal                            Scheme          Notes
+================================  ==============  ==============================
+BIST request, ``tck`` to ``clk``  synchroniser    a level; the engine starts on
+                                                  its rising edge
+BIST done, ``clk`` to ``tck``     synchroniser    qualifies the fail bits
+BIST fail and aborted bits        qualified       static while done is set
+``rst_n``, ``reg_rst_n``          reset           two flops each
+register values to ``clk``        synchronous     ``reg_clk`` is ``clk`` gated
+================================  ==============  ==============================
+
+The engine's edge detector resets to 1, so a request that is already high when
+``rst_n`` ends starts nothing.
+
+Frame protocol
+--------------
+
+A frame is a sequence of rows of ``W`` pixel pairs, where ``W = 16 * WIDTH`` and
+``WIDTH`` is the register value clamped to 2 to 240 words (32 to 3,840 pixels).
+A frame has ``H`` rows, from 1 up. Its first pixel carries ``pix_sof``, the last
+pixel of each row ``pix_eol``, and the last pixel of the frame ``pix_eof`` (with
+``pix_eol``).
+
+* The block counts ``W`` pixels per row itself. ``pix_eol`` on another pixel, or
+  missing on the last one, sets ``ERR_EOL`` and is otherwise ignored.
+* ``pix_eof`` is looked at only on the last pixel of a row, where it ends the
+  frame. On another pixel it sets ``ERR_EOL`` and is ignored.
+* While no frame is open (after any reset, a BIST run, an abort, or the end of
+  the previous frame) the block accepts and discards pixels until one carries
+  ``pix_sof``, and the frame starts with that pixel. Each discarded pixel sets
+  ``ERR_SOF``. With ``ENABLE`` low and no frame open, ``pix_ready`` is low.
+* ``pix_sof`` inside an open frame sets ``ERR_SOF`` and is ignored.
+* At the frame start (the pixel with ``pix_sof``) ``WIDTH``, ``BASE`` and ``TAU``
+  are copied into shadow registers, which serve the whole frame.
+
+For each frame the block gives ``H * W`` results in raster order, one for each
+left pixel. A soft abort (``CTRL.ABORT``) closes the open frame at once. Results
+already issued still leave the block, the frame's remaining results are never
+produced, and the cut frame has no end-of-frame flag.
+
+Datapath function
+-----------------
+
+This section defines every result bit. ``L(x, y)`` and ``R(x, y)`` are the 8-bit
+pixels of the frame, ``0 <= x < W`` and ``0 <= y < H``. ``>>>`` is an arithmetic
+shift right (floor), and all other arithmetic is exact integer arithmetic.
+
+Local mean removal
+~~~~~~~~~~~~~~~~~~
+
+For each eye ``P`` (``L`` or ``R``), row ``y`` and column ``x``, the window holds
+rows ``y-4`` to ``y+4`` that lie in ``[0, H-1]`` (``nr`` rows, 1 to 9) and columns
+``x-4`` to ``x+4`` that lie in ``[0, W-1]`` (``nc`` columns, 5 to 9). Pixels
+outside the frame are masked out of the sum and the count.
+
+* ``S = sum of P over the window`` (at most 20,655, 15 bits).
+* ``Q = round(65536 / (nr * nc))`` from a 45-entry table, values 809 to 13,107.
+* ``m = (S * Q + 32768) >> 16``.
+* ``D(x) = P(x, y) - m``, 9 bits signed, in ``[-255, 255]``.
+
+Gabor filters
+~~~~~~~~~~~~~
+
+The even and odd kernels are ``round(64 * exp(-i*i/16) * cos(pi*i/4))`` and
+``round(-64 * exp(-i*i/16) * sin(pi*i/4))`` for ``i = -8 .. 8``, rounded half away
+from zero (a wavelength of 8 pixels and a Gaussian of sigma 2.83 pixels):
+
+====  ===  ===  ===  ===  ===  ===  ===  ===  ===
+i      0   ±1   ±2   ±3   ±4   ±5   ±6   ±7   ±8
+====  ===  ===  ===  ===  ===  ===  ===  ===  ===
+CE    64   43    0  -26  -24   -9    0    2    1
+SO     0  ∓43  ∓50  ∓26    0   ±9   ±7   ±2    0
+====  ===  ===  ===  ===  ===  ===  ===  ===  ===
+
+SO is odd: ``SO(1) = -43`` and ``SO(-1) = 43``. With ``D`` taken as 0 outside
+``[0, W-1]``:
+
+* ``Ce(x) = sum over i of D(x+i) * CE(i)``, ``So(x) = sum of D(x+i) * SO(i)``
+  (at most 69,870 in magnitude, 18 bits signed).
+* ``C(x) = sat((Ce(x) + 128) >>> 8)`` and ``S(x) = sat((So(x) + 128) >>> 8)``,
+  where ``sat`` limits to ``[-255, 255]``: 9 bits signed each.
+
+With this sign of SO the phase ``atan2(S, C)`` rises by ``pi/4`` per pixel on a
+sinusoid of wavelength 8.
+
+Reliability
+~~~~~~~~~~~
+
+For each eye and column, with ``C`` and ``S`` of columns outside ``[0, W-1]``
+taken as 0:
+
+* ``rho2 = C*C + S*S`` (at most 130,050, 17 bits).
+* ``Cx = C(x+1) - C(x-1)`` and ``Sx = S(x+1) - S(x-1)`` (10 bits signed).
+* ``N = C*Sx - S*Cx`` (19 bits signed). ``N`` is about twice the phase
+  derivative times ``rho2``, and the derivative is about ``k0 = pi/4``.
+* ``E = 256*N - 402*rho2`` (402 is ``2*k0`` in units of 1/256).
+* The column is reliable when ``|E| * 256 < TAU * 402 * rho2``, where ``TAU`` is
+  the shadowed register in units of 1/256. The compare is strict, so a column
+  with ``rho2 = 0`` is never reliable.
+
+Lanes
+~~~~~
+
+Lane ``k`` (``0 <= k < LANES``) compares left column ``x`` with right column
+``xr = x - b - 8*k``, where ``b = 16 * BASE`` pixels (``BASE`` clamped to 0 to
+12). The lane is valid only when ``xr >= 0``. With ``CL, SL`` and ``CR, SR`` the
+filter outputs of the two columns:
+
+* ``Re = CL*CR + SL*SR`` and ``Im = CL*SR - SL*CR`` (19 bits signed).
+* Fold: ``a = |Re|``, ``c = |Im|``. If ``c <= a`` then ``num = c``, ``den = a``,
+  ``swap = 0``, else ``num = a``, ``den = c``, ``swap = 1``. If ``den = 0`` then
+  ``den = 1``.
+* Divide: restoring, 16 steps. ``r = num``; each step doubles ``r`` (19 bits),
+  and if ``r >= den`` subtracts ``den`` and emits 1, else emits 0. The first step
+  gives the quotient's MSB. ``q`` is 16 bits; ``num = den`` gives ``q = 65535``.
+* Arctangent: ``t = ATAN[q >> 6]`` where ``ATAN[i] = round(atan((i + 0.5) / 1024)
+  * 4096 / pi)``, 1,024 entries of 11 bits (0 to 1,023). The angle unit is
+  ``pi/4096``.
+* Quadrant: if ``swap``, ``t = 2048 - t``. If ``Re < 0``, ``t = 4096 - t``. If
+  ``Im < 0``, ``t = -t``. ``t`` is in ``[-4096, 4096]`` (13 bits signed).
+* Scale: ``disp = 16 * (b + 8*k) + ((t + 32) >>> 6)``. One pixel of
+  disparity is a phase of ``pi/4``, so the residual is ``t / 64`` in 1/16 pixel
+  and lies within ±64.
+* Magnitude of ``QL * conj(QR)``: ``M = den + ((den * MAG[q >> 6]) >> 10)``
+  where ``MAG[i] = round(1024 * sqrt(1 + ((i + 0.5)/1024)^2)) - 1024`` (0 to 423).
+  For ``den = 1`` after the fold (both products 0) ``M = 0``.
+* Match score: ``score = max(0, rhoL2 + rhoR2 - 2*M)``, which estimates
+  ``(rhoL - rhoR)^2``. It does not depend on the measured phase, which is what
+  the lane is meant to measure.
+* The lane is reliable when it is valid and both columns are reliable.
+
+Selector and confidence
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The selector visits the lanes from 0 up and keeps the reliable lane with the
+lowest score. A later lane replaces the kept one only with a strictly lower
+score, so ties keep the lower lane. With no reliable lane the result is flagged
+not reliable, with disparity, confidence and lane index 0.
+
+For the kept lane, with ``sum = rhoL2 + rhoR2`` and ``score`` clamped to ``sum``,
+an 8-step restoring division gives ``f = floor(256 * score / sum)`` (255 when
+``score = sum``) and the confidence is ``255 - f``.
+
+Micro-architecture
+------------------
+
+Every stage is registered for 0.680 ns at the slow corner. There is no global
+stall. A processing sequencer issues one slot per cycle, and every register
+that holds a neighbouring column loads only on a valid slot, so a bubble never
+shifts one column against another.
+
+Line buffer
+~~~~~~~~~~~
+
+Each eye has eight ``fakeram_256x128`` macros. Row ``r`` (a running row count
+that continues across frames) is stored in macro ``r mod 8`` of its eye, 16
+pixels a word, ``WIDTH`` words. Each time a macro is reused its row start steps
+down by 16 words (mod 256), so row ``r``'s word ``w`` lands on row ``r-8``'s word
+``w-16``. The 16 spare words are a guard in which the readers of the oldest row
+may trail the writer. Per eye and per 16 cycles a macro sees at most one write
+and two reads, on a fixed slot schedule. The macro outputs are registered next
+to the macro, in the wrapper.
+
+The input stage packs 16 pixels of each eye into a 128-bit word. The writer
+stalls the input (``pix_ready`` low) when the next word would reach the guard of
+the oldest row that a reader still needs.
+
+Slots and rows
+~~~~~~~~~~~~~~
+
+Output row ``y`` is produced once rows up to ``y+4`` are written, or the frame
+has ended. Each output row takes ``W + 16`` slots of read column ``X = 0 .. W+15``:
+the left readers read column ``X`` and the right readers column ``X - b``, and
+both read zeros outside ``[0, W-1]``. A result needs 13 columns of look-ahead (4
+for the mean, 8 for the filters and 1 for the derivative), so the first 16 slots
+of a row fill the windows and the result for column ``x`` belongs to slot
+``X = x + 16``. Rows are independent, so no state carries from one row to the
+next. A 3,840-pixel row takes 3,856 slots, within the 3,900 cycles allowed.
+
+The sequencer issues a slot when the rows it needs are written far enough
+(at least two words ahead of the left reader in the newest row, or the row is
+complete or outside the frame) and the output FIFO has a credit for every
+result that the slot may produce. A frame's last four output rows need no
+further input, so they are produced while the next frame's first rows are
+written, and ``pix_ready`` stays high across the boundary.
+
+Vertical sums and mean
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each macro pair's reader shifts out one pixel of each eye per slot. A systolic
+chain through the eight pairs, one register per pair, adds the rows that lie in
+the frame, and carries each eye's 12-bit column sum and centre-row pixel west to
+the front end. The front end keeps a running 9-column sum and the count, looks up
+``Q``, and subtracts the mean from the centre pixel.
+
+Right-eye delay line and lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The right eye's ``C``, ``S``, ``rho2`` and reliable bit pass through sections of
+nine registers, eight for the 8-pixel offset and one to match the left eye's hop
+per lane, so lane ``k`` sees right column ``x - b - 8k``. The left-eye signals
+advance one register per lane, so each lane sees only its neighbours. The
+divider has 16 stages of one 19-bit subtract and select each. The arctangent and
+magnitude tables are logic. The selector's best-so-far result travels with the
+lanes.
+
+Output FIFO
+~~~~~~~~~~~
+
+Four ``fakeram_256x64`` macros form one 1,024 x 64-bit memory, two results a
+word, with the macro chosen by the two high address bits. Writes use even cycles
+and reads odd cycles. Small staging registers keep one result per cycle at the
+output. Capacity is 2,048 results, above the half row of 1,920 plus the results
+in flight. Credits start at the capacity, are taken by the sequencer for each
+result-producing slot and returned when a result leaves the block.
+
+Control and test
+----------------
+
+Registers
+~~~~~~~~~
+
+==========  ==========  ==========================================================
+Offset      Name        Fields
+==========  ==========  ==========================================================
+``0x000``   CTRL        ``[0]`` ENABLE (reset 0), ``[1]`` ABORT (write 1, reads 0)
+``0x004``   WIDTH       ``[7:0]`` row width in 16-pixel words (reset 240)
+``0x008``   BASE        ``[3:0]`` base shift in 16-pixel words (reset 0)
+``0x00C``   TAU         ``[7:0]`` reliability threshold in 1/256 (reset 64)
+``0x010``   STATUS      ``[0]`` BUSY, ``[1]`` BIST, ``[2]`` WAIT_SOF, ``[8]``
+                        ERR_EOL, ``[9]`` ERR_SOF, ``[10]`` LOST, ``[31:16]`` FRAMES
+``0x014``   ID          ``0x5DE0_0100``
+==========  ==========  ==========================================================
+
+Error bits are sticky and cleared by writing 1. The interface notes give the
+rest.
+
+Test access port
+~~~~~~~~~~~~~~~~
+
+An IEEE 1149.1 TAP on ``tck`` with a 4-bit instruction register:
+
+=========  ==============  ========================================================
+Code       Instruction     Data register
+=========  ==============  ========================================================
+``0001``   IDCODE          32 bits, ``0x15DE0001``; selected after reset
+``1000``   MBIST_CTRL      2 bits: ``[0]`` REQ, ``[1]`` CHECKER
+``1001``   MBIST_STATUS    22 bits: ``[0]`` DONE, ``[1]`` ABORTED, ``[21:2]`` FAIL
+``1111``   BYPASS          1 bit; every other code also selects BYPASS
+=========  ==============  ========================================================
+
+Memory BIST
+~~~~~~~~~~~
+
+A March C- engine on ``clk`` tests all 20 macros at once: ``(w0) up(r0, w1)
+up(r1, w0) down(r0, w1) down(r1, w0) (r0)``, ten operations per word and 2,560
+cycles per run. Value 0 is the background, value 1 its inverse. CHECKER = 0
+gives the solid background (all zeros); CHECKER = 1 a checkerboard, alternating
+bits and inverted on odd addresses. The FIFO macros use the low 64 bits of each
+pattern. Each SRAM wrapper holds the BIST input multiplexer, a comparator and a
+sticky fail bit. FAIL bit ``i`` is macro ``i``: left line buffer 0 to 7, right
+line buffer 8 to 15, FIFO 16 to 19.
+
+On a rising request the engine holds the input (``pix_ready`` low), lets the
+sequencer stop issuing slots and waits 256 cycles for the datapath to drain. It
+then sets LOST if results remain in the FIFO, empties the FIFO and takes the
+memories. ``res_valid`` stays low from then on until the engine hands the
+memories back. The engine keeps the memories after the run until the request
+falls. When the request falls, before or after the run, the engine hands the
+memories back, resets the FIFO and the line-buffer row state, and the block
+waits for ``pix_sof``. A request that falls before the run ends sets ABORTED.
+
+Scan
+~~~~
+
+Every flop is replaced by an ``SDFHx1`` scan flop after synthesis and stitched
+after the first global placement into 16 chains, one per vertical slice of the
+strip, ordered by placement, with lengths within 2% of the mean and no hop over
+40 um. A lockup latch goes wherever a chain passes from one clock to another.
+The asynchronous-reset flops of the TAP get a scan multiplexer in front of D.
+In the RTL ``scan_out`` is tied low and ``scan_in`` is unused; both are wired by
+the scan insertion.
