@@ -372,3 +372,108 @@ def frame_stages(left, right, width_words, base_words, tau, lanes=None):
 def run_frame(left, right, width_words, base_words, tau, lanes=None):
     """Result words of one frame in raster order."""
     return frame_stages(left, right, width_words, base_words, tau, lanes)["words"].ravel().tolist()
+
+
+# PIXEL STREAM
+def frame_pixels(left, right):
+    """Stream words of one well-formed frame: 16 data bits with sof, eol and eof."""
+    left = np.asarray(left, dtype=np.int64)
+    right = np.asarray(right, dtype=np.int64)
+    height, width = left.shape
+    rows, columns = np.indices(left.shape)
+    words = (left & 0xFF) | ((right & 0xFF) << 8)
+    words |= np.where((rows == 0) & (columns == 0), PIXEL_SOF, 0)
+    words |= np.where(columns == width - 1, PIXEL_EOL, 0)
+    words |= np.where((rows == height - 1) & (columns == width - 1), PIXEL_EOF, 0)
+    return words.ravel()
+
+
+class Frame:
+    """One frame as the block sees it: where it opened, its shadow registers and its rows."""
+
+    def __init__(self, start, width_words, base_words, tau):
+        self.start = start
+        self.width_words = clamp_width(width_words)
+        self.base_words = clamp_base(base_words)
+        self.tau = int(tau) & 0xFF
+        self.width = WORD_PIXELS * self.width_words
+        self.data = []
+        self.rows = 0
+        self.complete = False
+        self.first_result = 0
+        self.results = 0
+
+    def __repr__(self):
+        return (f"Frame(start={self.start}, width_words={self.width_words}, base_words={self.base_words}, "
+                f"tau={self.tau}, rows={self.rows}, complete={self.complete}, results={self.results})")
+
+
+class StreamResult:
+    def __init__(self):
+        self.results = []
+        self.events = []    # (pixel index, "ERR_SOF" or "ERR_EOL")
+        self.frames = []
+
+    def error_count(self, name):
+        return sum(1 for _, event in self.events if event == name)
+
+
+def _close_frame(frame, lanes, stream):
+    data = np.array(frame.data[:frame.rows * frame.width], dtype=np.int64).reshape(frame.rows, frame.width)
+    words = run_frame(data & 0xFF, data >> 8, frame.width_words, frame.base_words, frame.tau, lanes)
+
+    # An unfinished frame keeps only the rows whose whole window was received.
+    if not frame.complete:
+        words = words[:max(frame.rows - HALF_WINDOW, 0) * frame.width]
+    frame.first_result = len(stream.results)
+    frame.results = len(words)
+    stream.results.extend(words)
+
+
+def run_stream(pixels, frame_configs, lanes=None):
+    """Applies the frame protocol to a stream of pixel words.
+
+    frame_configs holds (width_words, base_words, tau) for every pixel that carries pix_sof, in stream order,
+    whether or not that pixel opens a frame. A frame still open when the stream ends gives only the results of
+    the rows that need no later input.
+    """
+    lanes = default_lanes() if lanes is None else int(lanes)
+    stream = StreamResult()
+    configs = iter(frame_configs)
+    frame = None
+    column = 0
+
+    for index, word in enumerate(int(value) for value in pixels):
+        sof = bool(word & PIXEL_SOF)
+        eol = bool(word & PIXEL_EOL)
+        eof = bool(word & PIXEL_EOF)
+        config = next(configs) if sof else None
+
+        # no frame open
+        if frame is None:
+            if not sof:
+                stream.events.append((index, "ERR_SOF"))
+                continue
+            frame = Frame(index, *config)
+            stream.frames.append(frame)
+            column = 0
+        elif sof:
+            stream.events.append((index, "ERR_SOF"))
+
+        # inside a frame
+        frame.data.append(word & 0xFFFF)
+        last = column == frame.width - 1
+        if eol != last or (eof and not last):
+            stream.events.append((index, "ERR_EOL"))
+        column += 1
+        if last:
+            column = 0
+            frame.rows += 1
+            if eof:
+                frame.complete = True
+                _close_frame(frame, lanes, stream)
+                frame = None
+
+    if frame is not None:
+        _close_frame(frame, lanes, stream)
+    return stream
