@@ -128,7 +128,7 @@ Each domain has its own reset:
   frame start.
 * ``trst_n`` resets the TAP without any ``tck`` edge. The TAP state, the
   instruction register and the MBIST_CTRL register are flops with a true
-  asynchronous reset (``ASYNC_DFFHx2``), each with its own scan multiplexer in
+  asynchronous reset (``DFFASRHQNx1``), each with its own scan multiplexer in
   front of D, so that the TAP holds Test-Logic-Reset and a BIST request of 0
   from the moment ``trst_n`` falls until the first ``tck`` edge after its
   release. The release of ``trst_n`` is timed as a ``tck`` input.
