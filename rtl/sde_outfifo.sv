@@ -1,0 +1,267 @@
+// Output FIFO of 2,048 results in four SRAM banks, with credits and staging.
+module sde_outfifo (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // LANE RESULTS
+  input  logic        out_valid,
+  input  logic [31:0] out_data,
+
+  // RESULT PORT
+  output logic        res_valid,
+  input  logic        res_ready,
+  output logic [31:0] res_data,
+
+  // CREDITS
+  input  logic        credit_take,
+  output logic        credit_ok,
+
+  // BIST CONTROL
+  input  logic        fifo_flush,
+  input  logic        bist_exit,
+  output logic        fifo_nonempty,
+  output logic        st_lost,
+
+  // BIST BUS
+  input  logic        bist_own,
+  input  logic        bist_ce,
+  input  logic        bist_we,
+  input  logic [7:0]  bist_addr,
+  input  logic        bist_value,
+  input  logic        bist_checker,
+  input  logic        bist_clear,
+  output logic [3:0]  bist_fail
+);
+
+  localparam int          STAGES   = 6;
+  localparam logic [11:0] CAPACITY = 12'd2048;
+
+  logic clear;
+  assign clear = fifo_flush | bist_exit | bist_own;
+
+  // PHASE
+  logic write_phase;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      write_phase <= 1'b1;
+    else
+      write_phase <= ~write_phase;
+  end
+
+  // STATE
+  logic [2:0]        pack_valid;         // thermometer, entry 0 oldest
+  logic [31:0]       pack_data [3];
+  logic [STAGES-1:0] stage_valid;        // thermometer, entry 0 drives res_data
+  logic [31:0]       stage_data [STAGES];
+  logic [10:0]       write_pointer;      // words, with a wrap bit
+  logic [10:0]       read_pointer;
+  logic              read_wait1;         // read issued one cycle ago
+  logic              read_wait2;         // read data arrives this cycle
+  logic [1:0]        read_bank1;
+  logic [1:0]        read_bank2;
+
+  logic memory_empty;
+  logic no_reads;
+
+  assign memory_empty = write_pointer == read_pointer;
+  assign no_reads     = ~read_wait1 & ~read_wait2;
+
+  // MOVES
+  // Results skip the memory while it is empty and no read is pending, which
+  // keeps the order and lets a lone result through without its partner.
+  logic bypass_ok;
+  logic memory_write;
+  logic memory_read;
+  logic bypass_two;
+  logic bypass_one;
+
+  assign bypass_ok    = memory_empty & no_reads;
+  assign memory_write = write_phase & pack_valid[1] & ~(bypass_ok & ~stage_valid[STAGES-2]);
+  assign bypass_two   = bypass_ok & ~memory_write & pack_valid[1] & ~stage_valid[STAGES-2];
+  assign bypass_one   = bypass_ok & ~memory_write & ~bypass_two & pack_valid[0] & ~stage_valid[STAGES-1];
+
+  // Space is reserved for the two results of a read still in flight.
+  assign memory_read = ~write_phase & ~memory_empty &
+                       (no_reads ? ~stage_valid[STAGES-2] : ~stage_valid[STAGES-4]);
+
+  // PACKING QUEUE
+  logic [1:0]  pack_removed;
+  logic        pack_push;
+  logic [2:0]  pack_kept_valid;
+  logic [31:0] pack_kept_data [3];
+
+  assign pack_removed = (memory_write | bypass_two) ? 2'd2 : {1'b0, bypass_one};
+  assign pack_push    = out_valid;
+
+  always_comb begin
+    case (pack_removed)
+      2'd1: begin
+        pack_kept_valid   = {1'b0, pack_valid[2:1]};
+        pack_kept_data[0] = pack_data[1];
+        pack_kept_data[1] = pack_data[2];
+      end
+      2'd2: begin
+        pack_kept_valid   = {2'b00, pack_valid[2]};
+        pack_kept_data[0] = pack_data[2];
+        pack_kept_data[1] = pack_data[1];
+      end
+      default: begin
+        pack_kept_valid   = pack_valid;
+        pack_kept_data[0] = pack_data[0];
+        pack_kept_data[1] = pack_data[1];
+      end
+    endcase
+    pack_kept_data[2] = pack_data[2];
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 3; i++) begin
+      if (!rst_n || clear)
+        pack_valid[i] <= 1'b0;
+      else
+        pack_valid[i] <= pack_kept_valid[i] | (pack_push & (i == 0 || pack_kept_valid[i-1]));
+      if (pack_kept_valid[i])
+        pack_data[i] <= pack_kept_data[i];
+      else if (i == 0 || pack_kept_valid[i-1])
+        pack_data[i] <= out_data;
+    end
+  end
+
+  // MEMORY POINTERS
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      read_wait1    <= 1'b0;
+      read_wait2    <= 1'b0;
+    end else begin
+      if (memory_write)
+        write_pointer <= write_pointer + 11'd1;
+      if (memory_read)
+        read_pointer <= read_pointer + 11'd1;
+      read_wait1 <= memory_read;
+      read_wait2 <= read_wait1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_bank1 <= read_pointer[9:8];
+    read_bank2 <= read_bank1;
+  end
+
+  // MEMORY BANKS
+  logic [63:0] bank_rdata [4];
+  logic [63:0] read_word;
+  logic [7:0]  bank_addr;
+
+  assign bank_addr = write_phase ? write_pointer[7:0] : read_pointer[7:0];
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+    logic bank_write;
+    logic bank_read;
+
+    assign bank_write = memory_write & (write_pointer[9:8] == bank);
+    assign bank_read  = memory_read & (read_pointer[9:8] == bank);
+
+    sde_sram_fifo u_sram (
+      .clk          (clk),
+      .ce           (bank_write | bank_read),
+      .we           (bank_write),
+      .addr         (bank_addr),
+      .wdata        ({pack_data[1], pack_data[0]}),
+      .rdata        (bank_rdata[bank]),
+      .bist_own     (bist_own),
+      .bist_ce      (bist_ce),
+      .bist_we      (bist_we),
+      .bist_addr    (bist_addr),
+      .bist_value   (bist_value),
+      .bist_checker (bist_checker),
+      .bist_clear   (bist_clear),
+      .bist_fail    (bist_fail[bank])
+    );
+  end
+
+  assign read_word = bank_rdata[read_bank2];
+
+  // OUTPUT STAGING
+  logic              pop;
+  logic [1:0]        stage_count_in;
+  logic [31:0]       stage_in_first;
+  logic [31:0]       stage_in_second;
+  logic [STAGES-1:0] stage_kept_valid;
+  logic [31:0]       stage_kept_data [STAGES];
+  logic [STAGES-1:0] first_free;
+  logic [STAGES-1:0] second_free;
+
+  assign pop = res_valid & res_ready;
+
+  assign stage_count_in  = (read_wait2 | bypass_two) ? 2'd2 : {1'b0, bypass_one};
+  assign stage_in_first  = read_wait2 ? read_word[31:0] : pack_data[0];
+  assign stage_in_second = read_wait2 ? read_word[63:32] : pack_data[1];
+
+  always_comb begin
+    for (int i = 0; i < STAGES; i++) begin
+      if (pop) begin
+        stage_kept_valid[i] = (i + 1 < STAGES) ? stage_valid[i + 1] : 1'b0;
+        stage_kept_data[i]  = (i + 1 < STAGES) ? stage_data[i + 1] : stage_data[i];
+      end else begin
+        stage_kept_valid[i] = stage_valid[i];
+        stage_kept_data[i]  = stage_data[i];
+      end
+    end
+    for (int i = 0; i < STAGES; i++) begin
+      first_free[i]  = ~stage_kept_valid[i] & (i == 0 || stage_kept_valid[i-1]);
+      second_free[i] = (i >= 1) && ~stage_kept_valid[i-1] && (i == 1 || stage_kept_valid[i-2]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < STAGES; i++) begin
+      if (!rst_n || clear)
+        stage_valid[i] <= 1'b0;
+      else
+        stage_valid[i] <= stage_kept_valid[i] |
+                          (first_free[i] & (stage_count_in != 2'd0)) |
+                          (second_free[i] & (stage_count_in == 2'd2));
+      if (stage_kept_valid[i])
+        stage_data[i] <= stage_kept_data[i];
+      else if (first_free[i])
+        stage_data[i] <= stage_in_first;
+      else if (second_free[i])
+        stage_data[i] <= stage_in_second;
+    end
+  end
+
+  // The engine flushes before it takes the memories, so gating with bist_own
+  // only covers the cycle in which both rise together.
+  assign res_valid = stage_valid[0] & ~bist_own;
+  assign res_data  = stage_data[0];
+
+  // CREDITS
+  logic [11:0] credits;
+  logic [11:0] credits_next;
+
+  assign credits_next = credits - {11'd0, credit_take} + {11'd0, pop};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      credits   <= CAPACITY;
+      credit_ok <= 1'b1;
+    end else begin
+      credits   <= credits_next;
+      credit_ok <= credits_next >= 12'd4;
+    end
+  end
+
+  // LOST RESULTS
+  assign fifo_nonempty = (|pack_valid) | (|stage_valid) | ~memory_empty | ~no_reads;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      st_lost <= 1'b0;
+    else
+      st_lost <= clear & fifo_nonempty;
+  end
+
+endmodule
