@@ -1,0 +1,315 @@
+import math
+import sys
+from pathlib import Path
+
+import numpy as np
+import pytest
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "model"))
+
+import scenes    # noqa: E402
+import sde_model as model    # noqa: E402
+
+LANES = model.default_lanes()
+WIDTH_WORDS = 32
+WIDTH = 16 * WIDTH_WORDS
+TAU = 64
+
+
+# HELPERS
+def shifted_frame(shift, base_words=0, seed=11, height=5):
+    texture = scenes.Texture(height, WIDTH, seed)
+    left, right = scenes.constant_pair(texture, WIDTH, shift)
+    return model.frame_stages(left, right, WIDTH_WORDS, base_words, TAU, LANES)
+
+
+def interior(stages, array, base_words=0, lane=None):
+    """Values of columns that every lane can see and that are clear of the filters' row ends."""
+    first = 16 * base_words + 8 * (LANES - 1) + 24 if lane is None else 16 * base_words + 8 * lane + 24
+    return np.asarray(array)[:, first:WIDTH - 24]
+
+
+def lane_median(stages, lane, base_words=0):
+    result = stages["lanes"][lane]
+    reliable = interior(stages, result["reliable"], base_words, lane)
+    return np.median(interior(stages, result["disp"], base_words, lane)[reliable]) / 16
+
+
+def selection(stages, base_words=0):
+    reliable = interior(stages, stages["reliable"], base_words)
+    lanes = interior(stages, stages["index"], base_words)[reliable]
+    disp = interior(stages, stages["disp"], base_words)[reliable] / 16
+    return lanes, disp, reliable.mean()
+
+
+# TABLES
+def test_kernels_match_typed_coefficients():
+    even = [64, 43, 0, -26, -24, -9, 0, 2, 1]
+    odd = [0, -43, -50, -26, 0, 9, 7, 2, 0]
+    for i in range(9):
+        assert model.CE[8 + i] == even[i] and model.CE[8 - i] == even[i]
+        assert model.SO[8 + i] == odd[i] and model.SO[8 - i] == -odd[i]
+    assert np.abs(model.CE).sum() * 255 == 69870
+
+
+def test_reciprocal_table():
+    used = model.RECIPROCAL[1:10, 5:10]
+    assert np.count_nonzero(model.RECIPROCAL) == 45
+    assert used.min() == 809 and used.max() == 13107
+    for rows in range(1, 10):
+        for columns in range(5, 10):
+            assert abs(used[rows - 1, columns - 5] * rows * columns - 65536) <= rows * columns / 2
+
+
+def test_arctangent_and_magnitude_end_values():
+    assert len(model.ATAN) == 1024 and len(model.MAG) == 1024
+    assert model.ATAN[0] == 1 and model.ATAN[1023] == 1024
+    assert model.MAG[0] == 0 and model.MAG[1023] == 424
+    assert np.all(np.diff(model.ATAN) >= 0) and np.all(np.diff(model.MAG) >= 0)
+    assert model.ATAN.max() < 2 ** 11 and model.MAG.max() < 2 ** 9
+
+
+# DIVIDERS
+def test_lane_divider_is_floor_of_quotient():
+    rng = np.random.default_rng(1)
+    den = rng.integers(1, 130051, 20000)
+    num = (rng.random(20000) * den).astype(np.int64)
+    num[:50] = den[:50]
+    expected = np.minimum((num << 16) // den, 65535)
+    assert np.array_equal(model.divide(num, den), expected)
+    assert model.divide(0, 1) == 0
+
+
+def test_confidence_division():
+    rng = np.random.default_rng(2)
+    total = rng.integers(1, 260101, 20000)
+    score = (rng.random(20000) * total).astype(np.int64)
+    expected = 255 - np.minimum((score << 8) // total, 255)
+    assert np.array_equal(model.confidence(score, total), expected)
+    assert model.confidence(100, 100) == 0
+    assert model.confidence(0, 100) == 255
+
+
+# LANE ARITHMETIC
+def test_angle_follows_atan2_around_the_circle():
+    angle = np.linspace(-math.pi, math.pi, 4001)
+    re = np.rint(60000 * np.cos(angle)).astype(np.int64)
+    im = np.rint(60000 * np.sin(angle)).astype(np.int64)
+    num, den, swap = model.fold(re, im)
+    q = model.divide(num, den)
+    t = model.quadrant(model.arctangent(q), swap, re, im)
+    exact = np.arctan2(im, re) * 4096 / math.pi
+    wrapped = (t - exact + 4096) % 8192 - 4096
+    assert np.abs(wrapped).max() <= 3
+    assert t.min() >= -4096 and t.max() <= 4096
+
+
+def test_magnitude_estimates_modulus():
+    rng = np.random.default_rng(3)
+    re = rng.integers(-130050, 130051, 20000)
+    im = rng.integers(-130050, 130051, 20000)
+    num, den, swap = model.fold(re, im)
+    m = model.magnitude(den, model.divide(num, den), re, im)
+    assert np.all(np.abs(m - np.hypot(re, im)) <= 0.002 * np.hypot(re, im) + 1)
+    assert model.magnitude(1, 0, 0, 0) == 0
+
+
+def test_residual_scale_limits():
+    assert model.scale(4096, 0) == 64
+    assert model.scale(-4096, 0) == -64
+    assert model.scale(0, 8) == 128
+
+
+def test_ties_keep_the_lower_lane():
+    one = {"reliable": np.array([True, True, False]), "score": np.array([5, 5, 1]), "disp": np.array([1, 2, 3])}
+    two = {"reliable": np.array([True, True, True]), "score": np.array([5, 4, 1]), "disp": np.array([7, 8, 9])}
+    index, disp, score, kept = model.select([one, two])
+    assert index.tolist() == [0, 1, 1]
+    assert disp.tolist() == [1, 8, 9]
+    assert kept.all()
+
+
+# FILTERS
+def test_sinusoid_of_wavelength_eight_is_reliable():
+    columns = np.arange(WIDTH)
+    row = 128 + np.rint(90 * np.cos(2 * math.pi * columns / 8 + 0.3))
+    frame = np.tile(row, (6, 1))
+    stages = model.filter_eye(frame, TAU)
+    inner = np.s_[:, 16:WIDTH - 16]
+    assert stages["reliable"][inner].all()
+
+    phase = np.arctan2(stages["s"], stages["c"])[inner]
+    step = (np.diff(phase, axis=1) + math.pi) % (2 * math.pi) - math.pi
+    assert np.abs(step - math.pi / 4).max() < 0.05
+
+
+def test_flat_field_is_never_reliable():
+    frame = np.full((5, WIDTH), 77)
+    words = np.array(model.run_frame(frame, frame, WIDTH_WORDS, 0, 255, LANES))
+    assert not np.any(words & model.RESULT_RELIABLE)
+    assert not np.any(words & 0x0FFFFFFF)
+
+
+def test_saturated_filters_stay_within_the_stated_widths():
+    columns = np.arange(WIDTH)
+    square = np.where((columns // 4) % 2 == 0, 255, 0)
+    checker = np.where((columns // 2) % 2 == 0, 255, 0)
+    left = np.tile(square, (9, 1))
+    right = np.tile(checker, (9, 1))
+    stages = model.frame_stages(left, right, WIDTH_WORDS, 0, 255, LANES)
+    for eye in (stages["left"], stages["right"]):
+        assert np.abs(eye["d"]).max() <= 255
+        assert np.abs(eye["ce"]).max() <= 69870 and np.abs(eye["so"]).max() <= 69870
+        assert np.abs(eye["c"]).max() <= 255 and np.abs(eye["s"]).max() <= 255
+        assert eye["rho2"].max() <= 130050
+        assert np.abs(eye["n"]).max() < 2 ** 18
+    for result in stages["lanes"]:
+        assert np.abs(result["re"]).max() < 2 ** 18 and np.abs(result["im"]).max() < 2 ** 18
+        assert np.abs(result["t"]).max() <= 4096
+
+
+def test_filter_output_rounding_and_saturation():
+    raw = np.array([69870, 65408, 65407, 128, 127, -128, -129, -65409, -69870])
+    assert model.gabor_output(raw).tolist() == [255, 255, 255, 1, 0, 0, -1, -255, -255]
+
+
+# DISPARITY
+@pytest.mark.parametrize("base_words", [0, 1])
+@pytest.mark.parametrize("residual", [-3, 3, -1.75, 0.25])
+def test_known_shift_gives_its_disparity(base_words, residual):
+    for lane in range(LANES):
+        shift = 16 * base_words + 8 * lane + residual
+        stages = shifted_frame(shift, base_words)
+
+        # the lane that covers the shift measures it
+        assert abs(lane_median(stages, lane, base_words) - shift) <= 0.125
+
+        # and the selector keeps that lane more often than any other
+        lanes, disp, _ = selection(stages, base_words)
+        counts = np.bincount(lanes, minlength=LANES)
+        assert counts.argmax() == lane, (shift, counts.tolist())
+        assert abs(np.median(disp[lanes == lane]) - shift) <= 0.125
+
+
+@pytest.mark.parametrize("lane", range(LANES))
+def test_shift_beyond_half_spacing_aliases(lane):
+    shift = 8 * lane + 4.5
+    stages = shifted_frame(shift)
+
+    # the lane below wraps by one spacing
+    assert abs(lane_median(stages, lane) - (shift - 8)) <= 0.5
+    if lane + 1 < LANES:
+        assert abs(lane_median(stages, lane + 1) - shift) <= 0.25
+
+        # the lane above, which covers the shift, is kept most often
+        lanes, _, _ = selection(stages)
+        assert np.bincount(lanes, minlength=LANES).argmax() == lane + 1
+
+
+def test_identical_eyes_give_zero_disparity_and_full_confidence():
+    stages = shifted_frame(0)
+    lanes, disp, reliable = selection(stages)
+    assert reliable > 0.4
+    assert np.mean((lanes == 0) & (disp == 0)) > 0.95
+    conf = interior(stages, stages["conf"])[interior(stages, stages["reliable"])]
+    assert np.median(conf) >= 250
+
+
+def test_lane_never_looks_left_of_the_row():
+    stages = shifted_frame(8 * (LANES - 1), base_words=1)
+    columns = np.arange(WIDTH)[None, :].repeat(stages["index"].shape[0], axis=0)
+    offset = 16 + 8 * stages["index"]
+    assert np.all(columns[stages["reliable"]] >= offset[stages["reliable"]])
+    assert not stages["reliable"][:, :16].any()
+
+
+# RESULT WORD
+def test_result_word_flags():
+    texture = scenes.Texture(3, 32, 5)
+    left, right = scenes.constant_pair(texture, 32, 2.0)
+    words = np.array(model.run_frame(left, right, 2, 0, TAU, LANES), dtype=np.int64)
+    assert len(words) == 3 * 32
+    sof = (words >> 28) & 1
+    eof = (words >> 29) & 1
+    eol = (words >> 30) & 1
+    assert sof.tolist() == [1] + [0] * 95
+    assert eof.tolist() == [0] * 95 + [1]
+    assert np.flatnonzero(eol).tolist() == [31, 63, 95]
+    assert not np.any(words & (1 << 27))
+
+    reliable = (words >> 31) & 1 == 1
+    assert reliable.any() and not reliable.all()
+    assert not np.any(words[~reliable] & 0x07FFFFFF)
+    fields = [model.decode_result(word) for word in words[reliable]]
+    assert all(field["lane"] < LANES for field in fields)
+    assert all(-64 <= field["disp"] <= 16 * 8 * (LANES - 1) + 64 for field in fields)
+
+
+def test_register_clamps():
+    texture = scenes.Texture(2, 32, 6)
+    left, right = scenes.constant_pair(texture, 32, 1.0)
+    assert model.run_frame(left, right, 0, 0, TAU, LANES) == model.run_frame(left, right, 2, 0, TAU, LANES)
+    wide = np.zeros((1, 3840), dtype=np.int64)
+    assert len(model.run_frame(wide, wide, 255, 0, TAU, LANES)) == 3840
+    assert model.clamp_base(15) == 12 and model.clamp_base(13) == 12 and model.clamp_base(5) == 5
+
+
+# FRAME PROTOCOL
+def small_frame(seed, height=3):
+    texture = scenes.Texture(height, 32, seed)
+    return scenes.constant_pair(texture, 32, 2.0)
+
+
+def test_stream_discards_until_sof():
+    left, right = small_frame(7)
+    pixels = [0x1234, model.PIXEL_EOL | 5, model.PIXEL_EOF | model.PIXEL_EOL] + model.frame_pixels(left, right).tolist()
+    stream = model.run_stream(pixels, [(2, 0, TAU)], LANES)
+    assert stream.error_count("ERR_SOF") == 3 and stream.error_count("ERR_EOL") == 0
+    assert stream.results == model.run_frame(left, right, 2, 0, TAU, LANES)
+    assert len(stream.frames) == 1 and stream.frames[0].complete
+
+
+def test_stream_counts_its_own_rows():
+    left, right = small_frame(8)
+    pixels = model.frame_pixels(left, right)
+    pixels[5] |= model.PIXEL_EOL
+    pixels[31] &= ~model.PIXEL_EOL
+    pixels[40] |= model.PIXEL_EOF
+    pixels[50] |= model.PIXEL_SOF
+    stream = model.run_stream(pixels, [(2, 0, TAU), (9, 9, 9)], LANES)
+    assert [index for index, _ in stream.events] == [5, 31, 40, 50]
+    assert stream.error_count("ERR_SOF") == 1
+    assert stream.results == model.run_frame(left, right, 2, 0, TAU, LANES)
+
+
+def test_stream_eof_off_a_row_end_is_ignored():
+    first = small_frame(9, height=2)
+    second = small_frame(10, height=2)
+    pixels = np.concatenate([model.frame_pixels(*first), model.frame_pixels(*second)])
+    pixels[63] &= ~model.PIXEL_EOF
+    pixels[64] |= model.PIXEL_EOF
+    stream = model.run_stream(pixels, [(2, 0, TAU), (2, 0, TAU)], LANES)
+
+    # the second sof lands inside the open frame, which ends at the last row end with eof
+    joined = [np.concatenate([first[eye], second[eye]]) for eye in range(2)]
+    assert stream.results == model.run_frame(*joined, 2, 0, TAU, LANES)
+    assert stream.events == [(64, "ERR_SOF"), (64, "ERR_EOL")]
+
+
+def test_stream_shadows_registers_per_frame():
+    first = small_frame(11)
+    texture = scenes.Texture(2, 64, 12)
+    second = scenes.constant_pair(texture, 64, 9.0)
+    pixels = np.concatenate([model.frame_pixels(*first), model.frame_pixels(*second)])
+    stream = model.run_stream(pixels, [(2, 0, 30), (4, 15, 200)], LANES)
+    expected = model.run_frame(*first, 2, 0, 30, LANES) + model.run_frame(*second, 4, 12, 200, LANES)
+    assert stream.results == expected
+    assert [frame.base_words for frame in stream.frames] == [0, 12]
+
+
+def test_stream_unfinished_frame_gives_only_finished_rows():
+    left, right = small_frame(13, height=7)
+    pixels = model.frame_pixels(left, right)[:6 * 32 + 5]
+    stream = model.run_stream(pixels, [(2, 0, TAU)], LANES)
+    assert not stream.frames[0].complete
+    assert stream.results == model.run_frame(left, right, 2, 0, TAU, LANES)[:2 * 32]
