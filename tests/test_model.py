@@ -1,4 +1,5 @@
 import math
+import subprocess
 import sys
 from pathlib import Path
 
@@ -313,3 +314,10 @@ def test_stream_unfinished_frame_gives_only_finished_rows():
     stream = model.run_stream(pixels, [(2, 0, TAU)], LANES)
     assert not stream.frames[0].complete
     assert stream.results == model.run_frame(left, right, 2, 0, TAU, LANES)[:2 * 32]
+
+
+# COMMITTED CASES
+def test_committed_cases_match_the_generator():
+    generator = Path(__file__).resolve().parent / "cases" / "gen_cases.py"
+    run = subprocess.run([sys.executable, str(generator), "--check"], capture_output=True, text=True)
+    assert run.returncode == 0, run.stdout + run.stderr
