@@ -20,7 +20,6 @@ module sde_outfifo (
   input  logic        fifo_flush,
   input  logic        bist_exit,
   output logic        fifo_nonempty,
-  output logic        st_lost,
 
   // BIST BUS
   input  logic        bist_own,
@@ -239,29 +238,34 @@ module sde_outfifo (
   assign res_data  = stage_data[0];
 
   // CREDITS
+  // A clear hands back only the credits of the results it drops, because
+  // results still in the lanes keep theirs and arrive after an early BIST exit.
   logic [11:0] credits;
   logic [11:0] credits_next;
+  logic [11:0] occupancy;
 
-  assign credits_next = credits - {11'd0, credit_take} + {11'd0, pop};
+  always_comb begin
+    if (clear)
+      credits_next = credits + occupancy + {11'd0, out_valid} - {11'd0, credit_take};
+    else
+      credits_next = credits + {11'd0, pop} - {11'd0, credit_take};
+  end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
+    if (!rst_n) begin
       credits   <= CAPACITY;
       credit_ok <= 1'b1;
+      occupancy <= '0;
     end else begin
       credits   <= credits_next;
       credit_ok <= credits_next >= 12'd4;
+      if (clear)
+        occupancy <= '0;
+      else
+        occupancy <= occupancy + {11'd0, out_valid} - {11'd0, pop};
     end
   end
 
-  // LOST RESULTS
   assign fifo_nonempty = (|pack_valid) | (|stage_valid) | ~memory_empty | ~no_reads;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      st_lost <= 1'b0;
-    else
-      st_lost <= clear & fifo_nonempty;
-  end
 
 endmodule

@@ -54,4 +54,322 @@ module suhl_sde #(
   output logic [15:0] scan_out
 );
 
+  // RESETS AND REGISTER CLOCK
+  logic core_rst_n;
+  logic reg_clk;
+  logic reg_rst_n_sync;
+
+  sde_reset_sync u_rst_sync (
+    .clk       (clk),
+    .arst_n    (rst_n),
+    .scan_mode (scan_mode),
+    .rst_n     (core_rst_n)
+  );
+
+  // The enable comes straight from the pin, so reg_clk rises on the same clk
+  // edge at which the SoC's AXI master launches and samples.
+  sde_icg u_reg_icg (
+    .clk     (clk),
+    .en      (axil_clk_en),
+    .test_en (scan_en),
+    .gclk    (reg_clk)
+  );
+
+  sde_reset_sync u_reg_rst_sync (
+    .clk       (reg_clk),
+    .arst_n    (reg_rst_n),
+    .scan_mode (scan_mode),
+    .rst_n     (reg_rst_n_sync)
+  );
+
+  // CONFIGURATION AND STATUS
+  logic        cfg_enable;
+  logic        cfg_abort;
+  logic [7:0]  cfg_width;
+  logic [3:0]  cfg_base;
+  logic [7:0]  cfg_tau;
+  logic [31:0] status;
+  logic [2:0]  status_clear;
+  logic        st_err_eol;
+  logic        st_err_sof;
+  logic        st_frame_done;
+  logic        st_wait_sof;
+  logic        st_busy_in;
+  logic        st_lost;
+  logic        st_bist;
+
+  // COLUMN STREAM
+  logic        col_valid;
+  logic [12:0] col_x;
+  logic [7:0]  col_width;
+  logic [3:0]  col_base;
+  logic [7:0]  col_tau;
+  logic        col_row_first;
+  logic        col_row_last;
+  logic [3:0]  col_nrows;
+  logic [11:0] col_sum_l;
+  logic [7:0]  col_pix_l;
+  logic [11:0] col_sum_r;
+  logic [7:0]  col_pix_r;
+
+  // FILTER STREAM
+  logic              flt_valid;
+  logic              flt_res;
+  logic [11:0]       flt_x;
+  logic              flt_sof;
+  logic              flt_eol;
+  logic              flt_eof;
+  logic [3:0]        flt_base;
+  logic signed [8:0] flt_cl;
+  logic signed [8:0] flt_sl;
+  logic [16:0]       flt_rho2l;
+  logic              flt_rell;
+  logic signed [8:0] flt_cr;
+  logic signed [8:0] flt_sr;
+  logic [16:0]       flt_rho2r;
+  logic              flt_relr;
+
+  // RESULTS AND CREDITS
+  logic        out_valid;
+  logic [31:0] out_data;
+  logic        credit_take;
+  logic        credit_ok;
+  logic        fifo_nonempty;
+
+  // BIST
+  logic        bist_req;
+  logic        tap_checker;
+  logic        bist_done_clk;
+  logic        bist_aborted;
+  logic [19:0] bist_fail;
+  logic [19:0] mem_fail;
+  logic        bist_hold;
+  logic        seq_idle;
+  logic        bist_own;
+  logic        bist_exit;
+  logic        fifo_flush;
+  logic        bist_ce;
+  logic        bist_we;
+  logic [7:0]  bist_addr;
+  logic        bist_value;
+  logic        bist_checker;
+  logic        bist_clear;
+
+  // LINE BUFFER AND SEQUENCER
+  sde_linebuf u_linebuf (
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .pix_valid     (pix_valid),
+    .pix_ready     (pix_ready),
+    .pix_data      (pix_data),
+    .pix_sof       (pix_sof),
+    .pix_eol       (pix_eol),
+    .pix_eof       (pix_eof),
+    .cfg_enable    (cfg_enable),
+    .cfg_abort     (cfg_abort),
+    .cfg_width     (cfg_width),
+    .cfg_base      (cfg_base),
+    .cfg_tau       (cfg_tau),
+    .col_valid     (col_valid),
+    .col_x         (col_x),
+    .col_width     (col_width),
+    .col_base      (col_base),
+    .col_tau       (col_tau),
+    .col_row_first (col_row_first),
+    .col_row_last  (col_row_last),
+    .col_nrows     (col_nrows),
+    .col_sum_l     (col_sum_l),
+    .col_pix_l     (col_pix_l),
+    .col_sum_r     (col_sum_r),
+    .col_pix_r     (col_pix_r),
+    .credit_take   (credit_take),
+    .credit_ok     (credit_ok),
+    .bist_hold     (bist_hold),
+    .seq_idle      (seq_idle),
+    .bist_exit     (bist_exit),
+    .bist_own      (bist_own),
+    .bist_ce       (bist_ce),
+    .bist_we       (bist_we),
+    .bist_addr     (bist_addr),
+    .bist_value    (bist_value),
+    .bist_checker  (bist_checker),
+    .bist_clear    (bist_clear),
+    .bist_fail     (mem_fail[15:0]),
+    .st_err_eol    (st_err_eol),
+    .st_err_sof    (st_err_sof),
+    .st_frame_done (st_frame_done),
+    .st_wait_sof   (st_wait_sof),
+    .st_busy_in    (st_busy_in)
+  );
+
+  // FILTERS
+  sde_filters u_filters (
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .col_valid     (col_valid),
+    .col_x         (col_x),
+    .col_width     (col_width),
+    .col_base      (col_base),
+    .col_tau       (col_tau),
+    .col_row_first (col_row_first),
+    .col_row_last  (col_row_last),
+    .col_nrows     (col_nrows),
+    .col_sum_l     (col_sum_l),
+    .col_pix_l     (col_pix_l),
+    .col_sum_r     (col_sum_r),
+    .col_pix_r     (col_pix_r),
+    .flt_valid     (flt_valid),
+    .flt_res       (flt_res),
+    .flt_x         (flt_x),
+    .flt_sof       (flt_sof),
+    .flt_eol       (flt_eol),
+    .flt_eof       (flt_eof),
+    .flt_base      (flt_base),
+    .flt_cl        (flt_cl),
+    .flt_sl        (flt_sl),
+    .flt_rho2l     (flt_rho2l),
+    .flt_rell      (flt_rell),
+    .flt_cr        (flt_cr),
+    .flt_sr        (flt_sr),
+    .flt_rho2r     (flt_rho2r),
+    .flt_relr      (flt_relr)
+  );
+
+  // LANES AND SELECTOR
+  sde_lanes #(
+    .LANES (LANES)
+  ) u_lanes (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .flt_valid (flt_valid),
+    .flt_res   (flt_res),
+    .flt_x     (flt_x),
+    .flt_sof   (flt_sof),
+    .flt_eol   (flt_eol),
+    .flt_eof   (flt_eof),
+    .flt_base  (flt_base),
+    .flt_cl    (flt_cl),
+    .flt_sl    (flt_sl),
+    .flt_rho2l (flt_rho2l),
+    .flt_rell  (flt_rell),
+    .flt_cr    (flt_cr),
+    .flt_sr    (flt_sr),
+    .flt_rho2r (flt_rho2r),
+    .flt_relr  (flt_relr),
+    .out_valid (out_valid),
+    .out_data  (out_data)
+  );
+
+  // OUTPUT FIFO
+  sde_outfifo u_outfifo (
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .out_valid     (out_valid),
+    .out_data      (out_data),
+    .res_valid     (res_valid),
+    .res_ready     (res_ready),
+    .res_data      (res_data),
+    .credit_take   (credit_take),
+    .credit_ok     (credit_ok),
+    .fifo_flush    (fifo_flush),
+    .bist_exit     (bist_exit),
+    .fifo_nonempty (fifo_nonempty),
+    .bist_own      (bist_own),
+    .bist_ce       (bist_ce),
+    .bist_we       (bist_we),
+    .bist_addr     (bist_addr),
+    .bist_value    (bist_value),
+    .bist_checker  (bist_checker),
+    .bist_clear    (bist_clear),
+    .bist_fail     (mem_fail[19:16])
+  );
+
+  // REGISTERS
+  sde_regs u_regs (
+    .clk          (reg_clk),
+    .rst_n        (reg_rst_n_sync),
+    .awvalid      (axil_awvalid),
+    .awready      (axil_awready),
+    .awaddr       (axil_awaddr),
+    .wvalid       (axil_wvalid),
+    .wready       (axil_wready),
+    .wdata        (axil_wdata),
+    .wstrb        (axil_wstrb),
+    .bvalid       (axil_bvalid),
+    .bready       (axil_bready),
+    .bresp        (axil_bresp),
+    .arvalid      (axil_arvalid),
+    .arready      (axil_arready),
+    .araddr       (axil_araddr),
+    .rvalid       (axil_rvalid),
+    .rready       (axil_rready),
+    .rdata        (axil_rdata),
+    .rresp        (axil_rresp),
+    .status       (status),
+    .status_clear (status_clear),
+    .cfg_enable   (cfg_enable),
+    .cfg_abort    (cfg_abort),
+    .cfg_width    (cfg_width),
+    .cfg_base     (cfg_base),
+    .cfg_tau      (cfg_tau)
+  );
+
+  sde_status u_status (
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .st_err_eol    (st_err_eol),
+    .st_err_sof    (st_err_sof),
+    .st_lost       (st_lost),
+    .st_frame_done (st_frame_done),
+    .st_wait_sof   (st_wait_sof),
+    .st_busy_in    (st_busy_in),
+    .st_bist       (st_bist),
+    .fifo_nonempty (fifo_nonempty),
+    .status_clear  (status_clear),
+    .status        (status)
+  );
+
+  // TEST ACCESS PORT AND MEMORY BIST
+  sde_tap u_tap (
+    .tck           (tck),
+    .trst_n        (trst_n),
+    .tms           (tms),
+    .tdi           (tdi),
+    .tdo           (tdo),
+    .bist_req      (bist_req),
+    .bist_checker  (tap_checker),
+    .bist_done_clk (bist_done_clk),
+    .bist_aborted  (bist_aborted),
+    .bist_fail     (bist_fail)
+  );
+
+  sde_bist u_bist (
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .bist_req      (bist_req),
+    .tap_checker   (tap_checker),
+    .seq_idle      (seq_idle),
+    .fifo_nonempty (fifo_nonempty),
+    .bist_hold     (bist_hold),
+    .bist_own      (bist_own),
+    .bist_exit     (bist_exit),
+    .fifo_flush    (fifo_flush),
+    .st_lost       (st_lost),
+    .st_bist       (st_bist),
+    .bist_ce       (bist_ce),
+    .bist_we       (bist_we),
+    .bist_addr     (bist_addr),
+    .bist_value    (bist_value),
+    .bist_checker  (bist_checker),
+    .bist_clear    (bist_clear),
+    .mem_fail      (mem_fail),
+    .bist_done_clk (bist_done_clk),
+    .bist_aborted  (bist_aborted),
+    .bist_fail     (bist_fail)
+  );
+
+  // SCAN
+  // The chains are stitched after placement, which rewires these ports.
+  assign scan_out = 16'd0;
+
 endmodule
