@@ -117,14 +117,12 @@ module sde_bist (
       bist_own      <= 1'b0;
       bist_ce       <= 1'b0;
       bist_exit     <= 1'b0;
-      fifo_flush    <= 1'b0;
       st_lost       <= 1'b0;
       bist_clear    <= 1'b0;
       bist_done_clk <= 1'b0;
       bist_aborted  <= 1'b0;
     end else begin
       bist_exit  <= 1'b0;
-      fifo_flush <= 1'b0;
       st_lost    <= 1'b0;
       bist_clear <= 1'b0;
 
@@ -151,7 +149,6 @@ module sde_bist (
             if (bist_addr == 8'd255) begin
               state      <= RUN;
               st_lost    <= fifo_nonempty;
-              fifo_flush <= 1'b1;
               bist_own   <= 1'b1;
               bist_clear <= 1'b1;
               bist_ce    <= 1'b1;
@@ -183,7 +180,8 @@ module sde_bist (
     end
   end
 
-  assign st_bist = bist_hold;
+  assign st_bist    = bist_hold;
+  assign fifo_flush = bist_clear;
 
   // ADDRESS, OPERATION AND PATTERN
   // The address register doubles as the drain, tail and flush counter.
