@@ -1,0 +1,329 @@
+// Input stage of the line buffer: skid buffer, frame protocol, pixel packing and row writer.
+module sde_input
+  import sde_lb_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         clear,
+  input  logic         hold,
+  input  logic [3:0]   phase,
+
+  // PIXEL INPUT
+  input  logic         pix_valid,
+  output logic         pix_ready,
+  input  logic [15:0]  pix_data,
+  input  logic         pix_sof,
+  input  logic         pix_eol,
+  input  logic         pix_eof,
+
+  // CONFIGURATION
+  input  logic         cfg_enable,
+  input  logic [7:0]   cfg_width,
+  input  logic [3:0]   cfg_base,
+  input  logic [7:0]   cfg_tau,
+
+  // STATUS
+  output logic         st_err_eol,
+  output logic         st_err_sof,
+  output logic         st_frame_done,
+  output logic         st_wait_sof,
+  output logic         busy,
+
+  // FRAME AT THE HEAD OF THE QUEUE
+  output logic         frame_valid,
+  output logic [7:0]   frame_width,
+  output logic [3:0]   frame_base,
+  output logic [7:0]   frame_tau,
+  output logic         frame_ended,
+  output logic [6:0]   frame_last_row,
+  input  logic         frame_pop,
+
+  // READ PROGRESS
+  input  logic [6:0]   seq_row,
+  input  logic [2:0]   seq_rows_above,
+  input  logic [7:0]   seq_fetch_left,
+  input  logic [7:0]   seq_fetch_right,
+
+  // WRITE PROGRESS
+  output logic [6:0]   write_row,
+  output logic [7:0]   write_words,
+
+  // WRITE BROADCAST
+  output logic         write_valid,
+  output logic [2:0]   write_macro,
+  output logic [7:0]   write_address,
+  output logic [127:0] write_data_left,
+  output logic [127:0] write_data_right
+);
+
+  logic in_frame;
+  logic take;
+
+  // SKID BUFFER
+  logic [18:0] skid_head;
+  logic [18:0] skid_tail;
+  logic [1:0]  skid_count;
+  logic        push;
+
+  assign pix_ready = rst_n && skid_count != 2'd2 && !hold && !clear && (in_frame || cfg_enable);
+  assign push      = pix_valid && pix_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear)
+      skid_count <= 2'd0;
+    else
+      skid_count <= skid_count + 2'(push) - 2'(take);
+  end
+
+  always_ff @(posedge clk) begin
+    if (push && (skid_count == 2'd0 || take))
+      skid_head <= {pix_eof, pix_eol, pix_sof, pix_data};
+    else if (take)
+      skid_head <= skid_tail;
+    if (push)
+      skid_tail <= {pix_eof, pix_eol, pix_sof, pix_data};
+  end
+
+  logic       have;
+  logic [7:0] head_left;
+  logic [7:0] head_right;
+  logic       head_sof;
+  logic       head_eol;
+  logic       head_eof;
+
+  assign have       = skid_count != 2'd0;
+  assign head_left  = skid_head[7:0];
+  assign head_right = skid_head[15:8];
+  assign head_sof   = skid_head[16];
+  assign head_eol   = skid_head[17];
+  assign head_eof   = skid_head[18];
+
+  // FRAME DESCRIPTORS
+  // One entry for the frame being received and one for the frame whose last
+  // rows are still produced. A third frame waits at its first pixel.
+  logic [1:0] desc_valid;
+  logic [1:0] desc_ended;
+  logic [7:0] desc_width [2];
+  logic [3:0] desc_base [2];
+  logic [7:0] desc_tau [2];
+  logic [6:0] desc_last_row [2];
+  logic       receive_index;
+  logic       produce_index;
+
+  assign frame_valid    = desc_valid[produce_index];
+  assign frame_width    = desc_width[produce_index];
+  assign frame_base     = desc_base[produce_index];
+  assign frame_tau      = desc_tau[produce_index];
+  assign frame_ended    = desc_ended[produce_index];
+  assign frame_last_row = desc_last_row[produce_index];
+
+  // PIXEL ACCEPTANCE
+  logic [6:0] pack_row;
+  logic [7:0] pack_word;
+  logic [3:0] pack_pixel;
+  logic [7:0] receive_width;
+  logic       word_full;
+  logic       word_last;
+  logic       pixel_last;
+  logic       guard_open;
+  logic       pending_valid;
+  logic       start_frame;
+  logic       discard;
+  logic       frame_pixel;
+  logic       store;
+  logic       frame_end;
+
+  assign receive_width = desc_width[receive_index];
+  assign word_full     = pack_pixel == 4'hF;
+  assign word_last     = pack_word == receive_width - 8'd1;
+  assign pixel_last    = word_full && word_last;
+
+  assign start_frame   = have && !clear && !in_frame && cfg_enable && head_sof
+                         && !desc_valid[!receive_index] && guard_open;
+  assign discard       = have && !clear && !in_frame && cfg_enable && !head_sof;
+  assign frame_pixel   = have && !clear && in_frame && guard_open && !(word_full && pending_valid);
+  assign take          = start_frame || discard || frame_pixel;
+  assign store         = start_frame || frame_pixel;
+  assign frame_end     = frame_pixel && pixel_last && head_eof;
+
+  // FRAME PROTOCOL
+  logic [7:0] width_clamped;
+  logic [3:0] base_clamped;
+
+  assign width_clamped = cfg_width < 8'd2 ? 8'd2 : (cfg_width > 8'd240 ? 8'd240 : cfg_width);
+  assign base_clamped  = cfg_base > 4'd12 ? 4'd12 : cfg_base;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      in_frame      <= 1'b0;
+      desc_valid    <= 2'b00;
+      desc_ended    <= 2'b00;
+      receive_index <= 1'b1;
+      produce_index <= 1'b0;
+    end else begin
+      if (start_frame) begin
+        in_frame                    <= 1'b1;
+        desc_valid[!receive_index]  <= 1'b1;
+        desc_ended[!receive_index]  <= 1'b0;
+        receive_index               <= !receive_index;
+      end
+      if (frame_end) begin
+        in_frame                  <= 1'b0;
+        desc_ended[receive_index] <= 1'b1;
+      end
+      if (frame_pop) begin
+        desc_valid[produce_index] <= 1'b0;
+        produce_index             <= !produce_index;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_frame) begin
+      desc_width[!receive_index] <= width_clamped;
+      desc_base[!receive_index]  <= base_clamped;
+      desc_tau[!receive_index]   <= cfg_tau;
+    end
+    if (frame_end)
+      desc_last_row[receive_index] <= pack_row;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      st_err_eol    <= 1'b0;
+      st_err_sof    <= 1'b0;
+      st_frame_done <= 1'b0;
+    end else begin
+      st_err_eol    <= store && (head_eol != pixel_last || (head_eof && !pixel_last));
+      st_err_sof    <= discard || (frame_pixel && head_sof);
+      st_frame_done <= frame_end;
+    end
+  end
+
+  assign st_wait_sof = !in_frame;
+  assign busy        = in_frame || pending_valid || desc_valid != 2'b00;
+
+  // PACKING
+  logic [119:0] pack_left;
+  logic [119:0] pack_right;
+  logic [6:0]   pending_row;
+  logic [7:0]   pending_word;
+  logic         pending_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      pack_row   <= 7'd0;
+      pack_word  <= 8'd0;
+      pack_pixel <= 4'd0;
+    end else if (store) begin
+      pack_pixel <= pack_pixel + 4'd1;
+      if (word_full && word_last) begin
+        pack_word <= 8'd0;
+        pack_row  <= pack_row + 7'd1;
+      end else if (word_full) begin
+        pack_word <= pack_word + 8'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (store) begin
+      pack_left  <= {head_left, pack_left[119:8]};
+      pack_right <= {head_right, pack_right[119:8]};
+    end
+    if (store && word_full) begin
+      write_data_left  <= {head_left, pack_left};
+      write_data_right <= {head_right, pack_right};
+      pending_row      <= pack_row;
+      pending_word     <= pack_word;
+      pending_last     <= word_last;
+    end
+  end
+
+  // WRITE ISSUE
+  // The pending word doubles as the write data bus, so it is not reloaded in the
+  // cycle of its issue and stays valid while the macro samples it.
+  logic issue;
+
+  assign issue = pending_valid && phase == WRITE_PHASE;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      pending_valid <= 1'b0;
+      write_valid   <= 1'b0;
+      write_row     <= 7'd0;
+      write_words   <= 8'd0;
+    end else begin
+      write_valid <= issue;
+      if (store && word_full)
+        pending_valid <= 1'b1;
+      else if (issue)
+        pending_valid <= 1'b0;
+      if (issue && pending_last) begin
+        write_row   <= pending_row + 7'd1;
+        write_words <= 8'd0;
+      end else if (issue) begin
+        write_words <= pending_word + 8'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      write_macro   <= pending_row[2:0];
+      write_address <= row_address(pending_row) + pending_word;
+    end
+  end
+
+  // GUARD
+  // A word of row r lands on word w - 16 of row r - 8. It may be written once
+  // the readers of the current output row are past that word, or row r - 8
+  // has left the window.
+  function automatic logic word_free(
+    input logic [6:0] target_row,
+    input logic [7:0] target_word,
+    input logic [6:0] row,
+    input logic [2:0] rows_above,
+    input logic [7:0] fetch_left,
+    input logic [7:0] fetch_right,
+    input logic [7:0] width,
+    input logic [3:0] base
+  );
+    logic [6:0] ahead;
+    logic [7:0] older_word;
+    logic       older_read;
+
+    ahead      = target_row - row;
+    older_word = target_word - 8'd16;
+    older_read = target_word < 8'd16
+                 || older_word >= width
+                 || (older_word < fetch_left && 9'(older_word) + 9'(base) < 9'(fetch_right));
+    case (ahead)
+      7'd0, 7'd1, 7'd2, 7'd3: word_free = 1'b1;
+      7'd4:                   word_free = rows_above < 3'd4 || older_read;
+      7'd5:                   word_free = rows_above < 3'd3 || target_word < 8'd16;
+      7'd6:                   word_free = rows_above < 3'd2;
+      7'd7:                   word_free = rows_above == 3'd0;
+      default:                word_free = 1'b0;
+    endcase
+  endfunction
+
+  // Look one word ahead, so the registered result is ready when the word changes.
+  logic [6:0] next_row;
+  logic [7:0] next_word;
+
+  assign next_row  = word_last ? pack_row + 7'd1 : pack_row;
+  assign next_word = word_last ? 8'd0 : pack_word + 8'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear)
+      guard_open <= 1'b0;
+    else if (store && word_full)
+      guard_open <= word_free(next_row, next_word, seq_row, seq_rows_above,
+                              seq_fetch_left, seq_fetch_right, frame_width, frame_base);
+    else
+      guard_open <= word_free(pack_row, pack_word, seq_row, seq_rows_above,
+                              seq_fetch_left, seq_fetch_right, frame_width, frame_base);
+  end
+
+endmodule

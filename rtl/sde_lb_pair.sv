@@ -1,0 +1,259 @@
+// One macro pair of the line buffer: command stage, readers and vertical-sum stage.
+module sde_lb_pair
+  import sde_lb_pkg::*;
+#(
+  parameter int INDEX = 0
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // COMMAND CHAIN
+  input  command_t     command_in,
+  output command_t     command_out,
+
+  // VERTICAL SUMS
+  input  column_t      column_in,
+  output column_t      column_out,
+
+  // WRITE BROADCAST
+  input  logic         write_valid,
+  input  logic [2:0]   write_macro,
+  input  logic [7:0]   write_address,
+
+  // MACRO PORTS
+  output logic         left_ce,
+  output logic         left_we,
+  output logic [7:0]   left_address,
+  input  logic [127:0] left_data,
+  output logic         right_ce,
+  output logic         right_we,
+  output logic [7:0]   right_address,
+  input  logic [127:0] right_data
+);
+
+  // COMMAND STAGE
+  command_t stage;
+
+  always_ff @(posedge clk) begin
+    stage <= command_in;
+    if (!rst_n) begin
+      stage.slot        <= 1'b0;
+      stage.fetch_left  <= 1'b0;
+      stage.fetch_right <= 1'b0;
+      stage.row_start   <= 1'b0;
+      stage.flush       <= 1'b0;
+    end
+  end
+
+  assign command_out = stage;
+
+  // ROWS OF THIS PAIR
+  // Role a reads the window row between row - 4 and row + 3 that lies in this
+  // pair, role b reads row + 4, which shares its macro with row - 4.
+  logic [2:0] window_index;
+  logic [6:0] older_row;
+  logic [7:0] start_a;
+  logic [7:0] start_b;
+  logic       active_a;
+  logic       active_b;
+  logic       centre;
+
+  assign window_index = 3'(INDEX) + 3'd4 - stage.row[2:0];
+  assign older_row    = stage.row - 7'd4 + 7'(window_index);
+
+  always_ff @(posedge clk) begin
+    if (stage.row_start) begin
+      start_a <= row_address(older_row);
+      start_b <= row_address(older_row + 7'd8);
+      centre  <= window_index == 3'd4;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || stage.flush) begin
+      active_a <= 1'b0;
+      active_b <= 1'b0;
+    end else if (stage.row_start) begin
+      active_a <= stage.mask[{1'b0, window_index}];
+      active_b <= window_index == 3'd0 && stage.mask[8];
+    end
+  end
+
+  // READ REQUESTS
+  // Role b reads one cycle after role a, in the second read slot of the macro.
+  logic       read_a_left;
+  logic       read_a_right;
+  logic       read_b_left;
+  logic       read_b_right;
+  logic       fetch_b_left;
+  logic       fetch_b_right;
+  logic       zero_b_left;
+  logic       zero_b_right;
+  logic [7:0] word_b_left;
+  logic [7:0] word_b_right;
+  logic       write_hit;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || stage.flush) begin
+      fetch_b_left  <= 1'b0;
+      fetch_b_right <= 1'b0;
+    end else begin
+      fetch_b_left  <= stage.fetch_left && active_b;
+      fetch_b_right <= stage.fetch_right && active_b;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    zero_b_left  <= stage.zero_left;
+    zero_b_right <= stage.zero_right;
+    word_b_left  <= stage.word_left;
+    word_b_right <= stage.word_right;
+  end
+
+  assign read_a_left  = stage.fetch_left && !stage.zero_left && active_a;
+  assign read_a_right = stage.fetch_right && !stage.zero_right && active_a;
+  assign read_b_left  = fetch_b_left && !zero_b_left;
+  assign read_b_right = fetch_b_right && !zero_b_right;
+  assign write_hit    = write_valid && write_macro == 3'(INDEX);
+
+  // MACRO PORTS
+  assign left_ce  = write_hit || read_a_left || read_b_left;
+  assign left_we  = write_hit;
+  assign right_ce = write_hit || read_a_right || read_b_right;
+  assign right_we = write_hit;
+
+  always_comb begin
+    if (write_hit)
+      left_address = write_address;
+    else if (read_a_left)
+      left_address = start_a + stage.word_left;
+    else
+      left_address = start_b + word_b_left;
+  end
+
+  always_comb begin
+    if (write_hit)
+      right_address = write_address;
+    else if (read_a_right)
+      right_address = start_a + stage.word_right;
+    else
+      right_address = start_b + word_b_right;
+  end
+
+  // READ RETURN
+  // Read data is registered in the wrapper, so a word loads two cycles after its request.
+  logic [1:0] load_a_left;
+  logic [1:0] load_a_right;
+  logic [1:0] load_b_left;
+  logic [1:0] load_b_right;
+  logic [1:0] zero_a_left_pipe;
+  logic [1:0] zero_a_right_pipe;
+  logic [1:0] zero_b_left_pipe;
+  logic [1:0] zero_b_right_pipe;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || stage.flush) begin
+      load_a_left  <= 2'b00;
+      load_a_right <= 2'b00;
+      load_b_left  <= 2'b00;
+      load_b_right <= 2'b00;
+    end else begin
+      load_a_left  <= {load_a_left[0], stage.fetch_left && active_a};
+      load_a_right <= {load_a_right[0], stage.fetch_right && active_a};
+      load_b_left  <= {load_b_left[0], fetch_b_left};
+      load_b_right <= {load_b_right[0], fetch_b_right};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    zero_a_left_pipe  <= {zero_a_left_pipe[0], stage.zero_left};
+    zero_a_right_pipe <= {zero_a_right_pipe[0], stage.zero_right};
+    zero_b_left_pipe  <= {zero_b_left_pipe[0], zero_b_left};
+    zero_b_right_pipe <= {zero_b_right_pipe[0], zero_b_right};
+  end
+
+  // READERS
+  logic [7:0] pixel_a_left;
+  logic [7:0] pixel_a_right;
+  logic [7:0] pixel_b_left;
+  logic [7:0] pixel_b_right;
+
+  sde_lb_reader u_reader_a_left (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .flush     (stage.flush),
+    .load      (load_a_left[1]),
+    .load_zero (zero_a_left_pipe[1]),
+    .load_data (left_data),
+    .consume   (stage.slot && active_a),
+    .word_end  (stage.word_end),
+    .pixel     (pixel_a_left)
+  );
+
+  sde_lb_reader u_reader_a_right (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .flush     (stage.flush),
+    .load      (load_a_right[1]),
+    .load_zero (zero_a_right_pipe[1]),
+    .load_data (right_data),
+    .consume   (stage.slot && active_a),
+    .word_end  (stage.word_end),
+    .pixel     (pixel_a_right)
+  );
+
+  sde_lb_reader u_reader_b_left (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .flush     (stage.flush),
+    .load      (load_b_left[1]),
+    .load_zero (zero_b_left_pipe[1]),
+    .load_data (left_data),
+    .consume   (stage.slot && active_b),
+    .word_end  (stage.word_end),
+    .pixel     (pixel_b_left)
+  );
+
+  sde_lb_reader u_reader_b_right (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .flush     (stage.flush),
+    .load      (load_b_right[1]),
+    .load_zero (zero_b_right_pipe[1]),
+    .load_data (right_data),
+    .consume   (stage.slot && active_b),
+    .word_end  (stage.word_end),
+    .pixel     (pixel_b_right)
+  );
+
+  // VERTICAL-SUM STAGE
+  logic [7:0] add_a_left;
+  logic [7:0] add_a_right;
+  logic [7:0] add_b_left;
+  logic [7:0] add_b_right;
+
+  assign add_a_left  = active_a ? pixel_a_left : 8'd0;
+  assign add_a_right = active_a ? pixel_a_right : 8'd0;
+  assign add_b_left  = active_b ? pixel_b_left : 8'd0;
+  assign add_b_right = active_b ? pixel_b_right : 8'd0;
+
+  always_ff @(posedge clk) begin
+    if (stage.slot) begin
+      column_out.sum_left     <= column_in.sum_left + 12'(add_a_left) + 12'(add_b_left);
+      column_out.sum_right    <= column_in.sum_right + 12'(add_a_right) + 12'(add_b_right);
+      column_out.centre_left  <= centre ? pixel_a_left : column_in.centre_left;
+      column_out.centre_right <= centre ? pixel_a_right : column_in.centre_right;
+    end
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (32'(write_hit) + 32'(read_a_left) + 32'(read_b_left) <= 1)
+        else $error("%m: left macro port conflict");
+      assert (32'(write_hit) + 32'(read_a_right) + 32'(read_b_right) <= 1)
+        else $error("%m: right macro port conflict");
+    end
+  end
+
+endmodule

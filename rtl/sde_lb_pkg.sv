@@ -1,0 +1,41 @@
+// Command and column types shared by the line-buffer modules.
+package sde_lb_pkg;
+
+  // SLOT SCHEDULE
+  // Reads reach pair m two to ten cycles after the decision and writes one cycle
+  // after it, so the write phase sits where no read of any pair can arrive.
+  localparam logic [3:0] READ_PHASE  = 4'd0;
+  localparam logic [3:0] WRITE_PHASE = 4'd13;
+
+  // COMMAND CHAIN
+  typedef struct packed {
+    logic       slot;
+    logic       word_end;       // the slot takes the last pixel of the head words
+    logic       column_first;   // X = 0
+    logic       fetch_left;
+    logic       zero_left;      // word outside the row, load zeros without a read
+    logic [7:0] word_left;
+    logic       fetch_right;
+    logic       zero_right;
+    logic [7:0] word_right;
+    logic       row_start;
+    logic [6:0] row;            // running row count of the centre row
+    logic [8:0] mask;           // window rows inside the frame, bit 0 is row - 4
+    logic       flush;
+  } command_t;
+
+  // VERTICAL SUMS
+  typedef struct packed {
+    logic [11:0] sum_left;
+    logic [11:0] sum_right;
+    logic [7:0]  centre_left;
+    logic [7:0]  centre_right;
+  } column_t;
+
+  // ROW PLACEMENT
+  // Each reuse of a macro moves the row start down by 16 words.
+  function automatic logic [7:0] row_address(input logic [6:0] row);
+    return {4'd0 - row[6:3], 4'd0};
+  endfunction
+
+endpackage

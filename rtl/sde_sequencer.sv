@@ -1,0 +1,279 @@
+// Row sequencer of the line buffer: output rows, read schedule, column slots and column stream.
+module sde_sequencer
+  import sde_lb_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        clear,
+  input  logic        hold,
+  output logic [3:0]  phase,
+
+  // FRAME AT THE HEAD OF THE QUEUE
+  input  logic        frame_valid,
+  input  logic [7:0]  frame_width,
+  input  logic [3:0]  frame_base,
+  input  logic [7:0]  frame_tau,
+  input  logic        frame_ended,
+  input  logic [6:0]  frame_last_row,
+  output logic        frame_pop,
+
+  // WRITE PROGRESS
+  input  logic [6:0]  write_row,
+  input  logic [7:0]  write_words,
+
+  // READ PROGRESS
+  output logic [6:0]  row,
+  output logic [2:0]  rows_above,
+  output logic [7:0]  fetch_left,
+  output logic [7:0]  fetch_right,
+
+  // CREDITS, BIST AND STATUS
+  input  logic        credit_ok,
+  output logic        credit_take,
+  output logic        seq_idle,
+  input  logic        input_busy,
+  input  logic        chain_busy,
+  output logic        busy,
+
+  // COMMAND CHAIN
+  output command_t    command,
+  input  command_t    chain_end,
+
+  // COLUMN STREAM
+  output logic        col_valid,
+  output logic [12:0] col_x,
+  output logic [7:0]  col_width,
+  output logic [3:0]  col_base,
+  output logic [7:0]  col_tau,
+  output logic        col_row_first,
+  output logic        col_row_last,
+  output logic [3:0]  col_nrows
+);
+
+  // SLOT PHASE
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      phase <= 4'd0;
+    else
+      phase <= phase + 4'd1;
+  end
+
+  // ROW STATE
+  logic        running;
+  logic        settled;        // running for more than one cycle
+  logic [12:0] column;
+  logic [12:0] last_column;
+  logic [2:0]  newest;         // newest window row inside the frame, relative to row
+  logic        row_last;
+  logic [7:0]  row_width;
+  logic [3:0]  row_base;
+  logic [7:0]  row_tau;
+  logic        row_first;
+  logic [3:0]  row_nrows;
+
+  // ROW START
+  // A row starts once the rows through row + 3 are written, or the frame has
+  // ended, so its window is known. Its reads then wait word by word.
+  logic [6:0] written_ahead;
+  logic [6:0] rows_below;
+  logic       start;
+  logic [2:0] newest_next;
+  logic [8:0] mask_next;
+
+  assign written_ahead = write_row - row;
+  assign rows_below    = frame_last_row - row;
+  assign start         = !running && frame_valid && !hold && !clear
+                         && (frame_ended || written_ahead inside {[7'd4 : 7'd63]});
+  assign newest_next   = frame_ended && rows_below < 7'd4 ? rows_below[2:0] : 3'd4;
+
+  always_comb begin
+    for (int j = 0; j < 4; j++)
+      mask_next[j] = rows_above >= 3'(4 - j);
+    mask_next[4] = 1'b1;
+    for (int j = 1; j <= 4; j++)
+      mask_next[4 + j] = newest_next >= 3'(j);
+  end
+
+  // SLOTS
+  logic go;
+  logic word_end;
+  logic row_end;
+
+  logic [1:0] words_left;       // words the left readers hold for the slots
+  logic [1:0] words_right;
+  logic [2:0] flight_left;      // fetches on their way to the readers
+  logic [2:0] flight_right;
+
+  assign go        = running && !hold && !clear && credit_ok && words_left != 2'd0 && words_right != 2'd0;
+  assign word_end  = column[3:0] == 4'hF;
+  assign row_end   = go && column == last_column;
+  assign frame_pop = row_end && row_last;
+
+  // FETCH AVAILABILITY
+  // Worked out one cycle ahead of the read phase from registered progress.
+  logic              available_left;
+  logic              available_right;
+  logic              zero_left;
+  logic              zero_right;
+  logic [7:0]        word_left;
+  logic [7:0]        word_right;
+  logic signed [9:0] right_index;
+  logic [6:0]        newest_gap;
+  logic              newest_done;
+  logic              newest_open;
+  logic              zero_left_next;
+  logic              zero_right_next;
+
+  assign right_index     = $signed({2'b00, fetch_right}) - $signed({6'd0, row_base});
+  assign newest_gap      = write_row - (row + 7'(newest));
+  assign newest_done     = newest_gap != 7'd0 && !newest_gap[6];
+  assign newest_open     = newest_gap == 7'd0;
+  assign zero_left_next  = fetch_left >= row_width;
+  assign zero_right_next = right_index < 0 || right_index >= $signed({2'b00, row_width});
+
+  always_ff @(posedge clk) begin
+    available_left  <= zero_left_next || newest_done || (newest_open && fetch_left < write_words);
+    available_right <= zero_right_next || newest_done || (newest_open && right_index < $signed({2'b00, write_words}));
+    zero_left       <= zero_left_next;
+    zero_right      <= zero_right_next;
+    word_left       <= fetch_left;
+    word_right      <= right_index[7:0];
+  end
+
+  // FETCHES
+  // Both eyes fetch words K = 0 .. WIDTH of the row, the right eye at word K - BASE.
+  logic fetch_time;
+  logic fetch_go_left;
+  logic fetch_go_right;
+
+  assign fetch_time     = running && settled && !clear && phase == READ_PHASE;
+  assign fetch_go_left  = fetch_time && available_left && words_left < 2'd2 && flight_left == 3'd0
+                          && fetch_left <= row_width;
+  assign fetch_go_right = fetch_time && available_right && words_right < 2'd2 && flight_right == 3'd0
+                          && fetch_right <= row_width;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      flight_left  <= 3'd0;
+      flight_right <= 3'd0;
+      words_left   <= 2'd0;
+      words_right  <= 2'd0;
+    end else begin
+      flight_left  <= {flight_left[1:0], fetch_go_left};
+      flight_right <= {flight_right[1:0], fetch_go_right};
+      words_left   <= words_left + 2'(flight_left[2]) - 2'(go && word_end);
+      words_right  <= words_right + 2'(flight_right[2]) - 2'(go && word_end);
+    end
+  end
+
+  // ROW CONTROL
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      running     <= 1'b0;
+      settled     <= 1'b0;
+      row         <= 7'd0;
+      rows_above  <= 3'd0;
+      column      <= 13'd0;
+      fetch_left  <= 8'd0;
+      fetch_right <= 8'd0;
+    end else begin
+      settled <= running;
+      if (start)
+        running <= 1'b1;
+      if (go)
+        column <= column + 13'd1;
+      if (fetch_go_left)
+        fetch_left <= fetch_left + 8'd1;
+      if (fetch_go_right)
+        fetch_right <= fetch_right + 8'd1;
+      if (row_end) begin
+        running     <= 1'b0;
+        row         <= row + 7'd1;
+        column      <= 13'd0;
+        fetch_left  <= 8'd0;
+        fetch_right <= 8'd0;
+        if (row_last)
+          rows_above <= 3'd0;
+        else if (rows_above != 3'd4)
+          rows_above <= rows_above + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      last_column <= {1'b0, frame_width, 4'hF};
+      newest      <= newest_next;
+      row_last    <= frame_ended && rows_below == 7'd0;
+      row_width   <= frame_width;
+      row_base    <= frame_base;
+      row_tau     <= frame_tau;
+      row_first   <= rows_above == 3'd0;
+      row_nrows   <= 4'(rows_above) + 4'd1 + 4'(newest_next);
+    end
+  end
+
+  // COMMAND
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      command.slot        <= 1'b0;
+      command.fetch_left  <= 1'b0;
+      command.fetch_right <= 1'b0;
+      command.row_start   <= 1'b0;
+      command.flush       <= 1'b0;
+    end else begin
+      command.slot        <= go;
+      command.fetch_left  <= fetch_go_left;
+      command.fetch_right <= fetch_go_right;
+      command.row_start   <= start;
+      command.flush       <= clear;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    command.word_end     <= word_end;
+    command.column_first <= column == 13'd0;
+    command.zero_left    <= zero_left;
+    command.word_left    <= word_left;
+    command.zero_right   <= zero_right;
+    command.word_right   <= word_right;
+    command.row          <= row;
+    command.mask         <= mask_next;
+  end
+
+  // CREDITS, BIST AND STATUS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_take <= 1'b0;
+      busy        <= 1'b0;
+    end else begin
+      credit_take <= go && column[12:4] != 9'd0;
+      busy        <= input_busy || frame_valid || running || chain_busy;
+    end
+  end
+
+  assign seq_idle = hold;
+
+  // COLUMN STREAM
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      col_valid <= 1'b0;
+    else
+      col_valid <= chain_end.slot;
+  end
+
+  always_ff @(posedge clk) begin
+    if (chain_end.slot && chain_end.column_first) begin
+      col_x         <= 13'd0;
+      col_width     <= row_width;
+      col_base      <= row_base;
+      col_tau       <= row_tau;
+      col_row_first <= row_first;
+      col_row_last  <= row_last;
+      col_nrows     <= row_nrows;
+    end else if (chain_end.slot) begin
+      col_x <= col_x + 13'd1;
+    end
+  end
+
+endmodule
