@@ -263,8 +263,9 @@ def lane(cl, sl, rho2l, rell, cr, sr, rho2r, relr, valid, offset_pixels):
     angle = arctangent(q)
     t = quadrant(angle, swap, re, im)
     m = magnitude(den, q, re, im)
+    total = np.asarray(rho2l, dtype=np.int64) + np.asarray(rho2r, dtype=np.int64)
     return {"re": re, "im": im, "num": num, "den": den, "swap": swap, "q": q, "atan": angle, "t": t,
-            "disp": scale(t, offset_pixels), "m": m, "score": match_score(rho2l, rho2r, m),
+            "disp": scale(t, offset_pixels), "m": m, "score": match_score(rho2l, rho2r, m), "total": total,
             "reliable": np.asarray(valid) & np.asarray(rell) & np.asarray(relr)}
 
 
@@ -298,19 +299,19 @@ def run_lanes(left, right, base_words, lanes):
 
 # SELECTOR AND CONFIDENCE
 def select(lane_results):
-    """Returns (index, disp, score, reliable) of the kept lane, lowest index on equal scores."""
+    """The kept lane per column, lowest index on equal scores. Returns a dict with index, disp, score, total
+    (rhoL2 + rhoR2 of the kept lane) and reliable."""
     shape = np.shape(lane_results[0]["score"])
     kept = np.zeros(shape, dtype=bool)
-    index = np.zeros(shape, dtype=np.int64)
-    disp = np.zeros(shape, dtype=np.int64)
-    score = np.zeros(shape, dtype=np.int64)
+    chosen = {name: np.zeros(shape, dtype=np.int64) for name in ("index", "disp", "score", "total")}
     for number, result in enumerate(lane_results):
-        better = result["reliable"] & (~kept | (result["score"] < score))
-        index = np.where(better, number, index)
-        disp = np.where(better, result["disp"], disp)
-        score = np.where(better, result["score"], score)
+        better = np.asarray(result["reliable"]) & (~kept | (result["score"] < chosen["score"]))
+        chosen["index"] = np.where(better, number, chosen["index"])
+        for name in ("disp", "score", "total"):
+            chosen[name] = np.where(better, result[name], chosen[name])
         kept |= better
-    return index, disp, score, kept
+    chosen["reliable"] = kept
+    return chosen
 
 
 def confidence(score, total):
@@ -355,18 +356,18 @@ def frame_stages(left, right, width_words, base_words, tau, lanes=None):
     left_stages = filter_eye(left, tau)
     right_stages = filter_eye(right, tau)
     lane_results = run_lanes(left_stages, right_stages, base_words, lanes)
-    index, disp, score, kept = select(lane_results)
-    total = left_stages["rho2"] + right_stages["rho2"]
-    conf = confidence(score, total)
+    chosen = select(lane_results)
+    conf = confidence(chosen["score"], chosen["total"])
 
     height = left.shape[0]
     rows, columns = np.indices(left.shape)
     eol = columns == width - 1
     sof = (rows == 0) & (columns == 0)
     eof = (rows == height - 1) & eol
-    words = result_word(disp, conf, index, kept, sof, eof, eol)
-    return {"left": left_stages, "right": right_stages, "lanes": lane_results, "index": index, "disp": disp,
-            "score": score, "reliable": kept, "conf": conf, "words": words}
+    words = result_word(chosen["disp"], conf, chosen["index"], chosen["reliable"], sof, eof, eol)
+    return {"left": left_stages, "right": right_stages, "lanes": lane_results, "index": chosen["index"],
+            "disp": chosen["disp"], "score": chosen["score"], "total": chosen["total"],
+            "reliable": chosen["reliable"], "conf": conf, "words": words}
 
 
 def run_frame(left, right, width_words, base_words, tau, lanes=None):

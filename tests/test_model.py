@@ -122,12 +122,15 @@ def test_residual_scale_limits():
 
 
 def test_ties_keep_the_lower_lane():
-    one = {"reliable": np.array([True, True, False]), "score": np.array([5, 5, 1]), "disp": np.array([1, 2, 3])}
-    two = {"reliable": np.array([True, True, True]), "score": np.array([5, 4, 1]), "disp": np.array([7, 8, 9])}
-    index, disp, score, kept = model.select([one, two])
-    assert index.tolist() == [0, 1, 1]
-    assert disp.tolist() == [1, 8, 9]
-    assert kept.all()
+    one = {"reliable": np.array([True, True, False]), "score": np.array([5, 5, 1]), "disp": np.array([1, 2, 3]),
+           "total": np.array([10, 10, 10])}
+    two = {"reliable": np.array([True, True, True]), "score": np.array([5, 4, 1]), "disp": np.array([7, 8, 9]),
+           "total": np.array([20, 20, 20])}
+    chosen = model.select([one, two])
+    assert chosen["index"].tolist() == [0, 1, 1]
+    assert chosen["disp"].tolist() == [1, 8, 9]
+    assert chosen["total"].tolist() == [10, 20, 20]
+    assert chosen["reliable"].all()
 
 
 # FILTERS
@@ -314,6 +317,109 @@ def test_stream_unfinished_frame_gives_only_finished_rows():
     stream = model.run_stream(pixels, [(2, 0, TAU)], LANES)
     assert not stream.frames[0].complete
     assert stream.results == model.run_frame(left, right, 2, 0, TAU, LANES)[:2 * 32]
+
+
+# LITERAL TRANSCRIPTION
+def literal_eye(pixels, tau):
+    height, width = len(pixels), len(pixels[0])
+    d = [[0] * width for _ in range(height)]
+    for y in range(height):
+        for x in range(width):
+            rows = [r for r in range(y - 4, y + 5) if 0 <= r < height]
+            columns = [c for c in range(x - 4, x + 5) if 0 <= c < width]
+            total = sum(pixels[r][c] for r in rows for c in columns)
+            q = math.floor(65536 / (len(rows) * len(columns)) + 0.5)
+            d[y][x] = pixels[y][x] - ((total * q + 32768) >> 16)
+
+    even = dict(zip(range(-8, 9), [1, 2, 0, -9, -24, -26, 0, 43, 64, 43, 0, -26, -24, -9, 0, 2, 1]))
+    odd = dict(zip(range(-8, 9), [0, -2, -7, -9, 0, 26, 50, 43, 0, -43, -50, -26, 0, 9, 7, 2, 0]))
+    c = [[0] * width for _ in range(height)]
+    s = [[0] * width for _ in range(height)]
+    for y in range(height):
+        for x in range(width):
+            taps = [i for i in range(-8, 9) if 0 <= x + i < width]
+            c[y][x] = max(-255, min(255, (sum(d[y][x + i] * even[i] for i in taps) + 128) >> 8))
+            s[y][x] = max(-255, min(255, (sum(d[y][x + i] * odd[i] for i in taps) + 128) >> 8))
+
+    rho2 = [[0] * width for _ in range(height)]
+    reliable = [[False] * width for _ in range(height)]
+    for y in range(height):
+        def at(values, x):
+            return values[y][x] if 0 <= x < width else 0
+        for x in range(width):
+            rho2[y][x] = c[y][x] ** 2 + s[y][x] ** 2
+            n = c[y][x] * (at(s, x + 1) - at(s, x - 1)) - s[y][x] * (at(c, x + 1) - at(c, x - 1))
+            e = 256 * n - 402 * rho2[y][x]
+            reliable[y][x] = abs(e) * 256 < tau * 402 * rho2[y][x]
+    return c, s, rho2, reliable
+
+
+def literal_divide(num, den, steps):
+    remainder, quotient = num, 0
+    for _ in range(steps):
+        remainder *= 2
+        bit = remainder >= den
+        remainder -= den if bit else 0
+        quotient = 2 * quotient + bit
+    return quotient
+
+
+def literal_frame(left, right, width_words, base_words, tau, lanes):
+    width = 16 * min(max(width_words, 2), 240)
+    base = 16 * min(base_words, 12)
+    cl, sl, rho2l, rell = literal_eye(left, tau)
+    cr, sr, rho2r, relr = literal_eye(right, tau)
+    words = []
+    for y in range(len(left)):
+        for x in range(width):
+            kept = None
+            for lane in range(lanes):
+                xr = x - base - 8 * lane
+                if xr < 0:
+                    continue
+                re = cl[y][x] * cr[y][xr] + sl[y][x] * sr[y][xr]
+                im = cl[y][x] * sr[y][xr] - sl[y][x] * cr[y][xr]
+                swap = abs(im) > abs(re)
+                num, den = (abs(re), abs(im)) if swap else (abs(im), abs(re))
+                q = literal_divide(num, max(den, 1), 16)
+                t = math.floor(math.atan((q // 64 + 0.5) / 1024) * 4096 / math.pi + 0.5)
+                t = 2048 - t if swap else t
+                t = 4096 - t if re < 0 else t
+                t = -t if im < 0 else t
+                mag = math.floor(1024 * math.sqrt(1 + ((q // 64 + 0.5) / 1024) ** 2) + 0.5) - 1024
+                m = den + ((den * mag) >> 10) if den else 0
+                total = rho2l[y][x] + rho2r[y][xr]
+                score = max(0, total - 2 * m)
+                if rell[y][x] and relr[y][xr] and (kept is None or score < kept[1]):
+                    kept = (lane, score, 16 * (base + 8 * lane) + ((t + 32) >> 6), total)
+
+            word = (x == 0 and y == 0) << 28 | (x == width - 1 and y == len(left) - 1) << 29 | (x == width - 1) << 30
+            if kept is not None:
+                lane, score, disp, total = kept
+                conf = 255 - literal_divide(min(score, total), total, 8)
+                word |= 1 << 31 | lane << 24 | conf << 16 | disp & 0xFFFF
+            words.append(word)
+    return words
+
+
+def test_matches_a_literal_transcription_on_small_frames():
+    rng = np.random.default_rng(4)
+    for trial in range(9):
+        height = int(rng.integers(1, 11))
+        width_words = int(rng.choice([0, 2, 3]))
+        base_words = int(rng.choice([0, 1, 2, 13]))
+        tau = int(rng.choice([0, 20, 64, 255]))
+        lanes = int(rng.integers(3, 8))
+        width = 16 * max(width_words, 2)
+        if trial % 3 == 0:
+            left = rng.integers(0, 256, (height, width))
+            right = rng.integers(0, 256, (height, width))
+        else:
+            texture = scenes.Texture(height, width, trial)
+            shift = rng.uniform(-4, 16 * min(base_words, 12) + 8 * lanes)
+            left, right = scenes.constant_pair(texture, width, shift, contrast=40 * (trial % 3))
+        expected = literal_frame(left.tolist(), right.tolist(), width_words, base_words, tau, lanes)
+        assert model.run_frame(left, right, width_words, base_words, tau, lanes) == expected, trial
 
 
 # COMMITTED CASES
