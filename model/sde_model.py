@@ -73,7 +73,7 @@ MAG = np.array([round_half_away(1024 * math.sqrt(1 + ((i + 0.5) / 1024) ** 2)) -
 
 # REGISTER CLAMPS
 def clamp_width(width_words):
-    return min(max(int(width_words), WIDTH_MIN), WIDTH_MAX)
+    return min(max(int(width_words) & 0xFF, WIDTH_MIN), WIDTH_MAX)
 
 
 def clamp_base(base_words):
