@@ -7,6 +7,7 @@
     "rtl/sde_sram_lb.sv",
     "rtl/sde_sram_fifo.sv",
     "rtl/sde_lb_pkg.sv",
+    "rtl/sde_input.sv",
     "rtl/sde_lb_reader.sv",
     "rtl/sde_lb_pair.sv",
     "rtl/sde_sequencer.sv",
