@@ -24,7 +24,7 @@ def shifted_frame(shift, base_words=0, seed=11, height=5):
     return model.frame_stages(left, right, WIDTH_WORDS, base_words, TAU, LANES)
 
 
-def interior(stages, array, base_words=0, lane=None):
+def interior(array, base_words=0, lane=None):
     """Values of columns that every lane can see and that are clear of the filters' row ends."""
     first = 16 * base_words + 8 * (LANES - 1) + 24 if lane is None else 16 * base_words + 8 * lane + 24
     return np.asarray(array)[:, first:WIDTH - 24]
@@ -32,14 +32,14 @@ def interior(stages, array, base_words=0, lane=None):
 
 def lane_median(stages, lane, base_words=0):
     result = stages["lanes"][lane]
-    reliable = interior(stages, result["reliable"], base_words, lane)
-    return np.median(interior(stages, result["disp"], base_words, lane)[reliable]) / 16
+    reliable = interior(result["reliable"], base_words, lane)
+    return np.median(interior(result["disp"], base_words, lane)[reliable]) / 16
 
 
 def selection(stages, base_words=0):
-    reliable = interior(stages, stages["reliable"], base_words)
-    lanes = interior(stages, stages["index"], base_words)[reliable]
-    disp = interior(stages, stages["disp"], base_words)[reliable] / 16
+    reliable = interior(stages["reliable"], base_words)
+    lanes = interior(stages["index"], base_words)[reliable]
+    disp = interior(stages["disp"], base_words)[reliable] / 16
     return lanes, disp, reliable.mean()
 
 
@@ -215,7 +215,7 @@ def test_identical_eyes_give_zero_disparity_and_full_confidence():
     lanes, disp, reliable = selection(stages)
     assert reliable > 0.4
     assert np.mean((lanes == 0) & (disp == 0)) > 0.95
-    conf = interior(stages, stages["conf"])[interior(stages, stages["reliable"])]
+    conf = interior(stages["conf"])[interior(stages["reliable"])]
     assert np.median(conf) >= 250
 
 
