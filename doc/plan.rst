@@ -266,16 +266,16 @@ filter outputs of the two columns:
   and if ``r >= den`` subtracts ``den`` and emits 1, else emits 0. The first step
   gives the quotient's MSB. ``q`` is 16 bits; ``num = den`` gives ``q = 65535``.
 * Arctangent: ``t = ATAN[q >> 6]`` where ``ATAN[i] = round(atan((i + 0.5) / 1024)
-  * 4096 / pi)``, 1,024 entries of 11 bits (0 to 1,023). The angle unit is
-  ``pi/4096``.
+  * 4096 / pi)``, 1,024 entries of 11 bits (values 1 to 1,024). The angle unit
+  is ``pi/4096``.
 * Quadrant: if ``swap``, ``t = 2048 - t``. If ``Re < 0``, ``t = 4096 - t``. If
-  ``Im < 0``, ``t = -t``. ``t`` is in ``[-4096, 4096]`` (13 bits signed).
+  ``Im < 0``, ``t = -t``. ``t`` is in ``[-4095, 4095]`` (13 bits signed).
 * Scale: ``disp = 16 * (b + 8*k) + ((t + 32) >>> 6)``. One pixel of
   disparity is a phase of ``pi/4``, so the residual is ``t / 64`` in 1/16 pixel
   and lies within ±64.
 * Magnitude of ``QL * conj(QR)``: ``M = den + ((den * MAG[q >> 6]) >> 10)``
-  where ``MAG[i] = round(1024 * sqrt(1 + ((i + 0.5)/1024)^2)) - 1024`` (0 to 423).
-  For ``den = 1`` after the fold (both products 0) ``M = 0``.
+  where ``MAG[i] = round(1024 * sqrt(1 + ((i + 0.5)/1024)^2)) - 1024`` (0 to 424).
+  When ``Re = Im = 0`` (``den`` forced to 1), ``M = 0``.
 * Match score: ``score = max(0, rhoL2 + rhoR2 - 2*M)``, which estimates
   ``(rhoL - rhoR)^2``. It does not depend on the measured phase, which is what
   the lane is meant to measure.
