@@ -184,16 +184,16 @@ module sde_outfifo (
   assign read_word = bank_rdata[read_bank2];
 
   // OUTPUT STAGING
+  // The queue is first grown by the arriving results and then shifted when the
+  // head leaves, so res_ready only drives the last multiplexer before the flops.
   logic              pop;
   logic [1:0]        stage_count_in;
   logic [31:0]       stage_in_first;
   logic [31:0]       stage_in_second;
-  logic [STAGES-1:0] stage_kept_valid;
-  logic [31:0]       stage_kept_data [STAGES];
+  logic [STAGES:0]   grown_valid;
+  logic [31:0]       grown_data [STAGES+1];
   logic [STAGES-1:0] first_free;
   logic [STAGES-1:0] second_free;
-
-  assign pop = res_valid & res_ready;
 
   assign stage_count_in  = (read_wait2 | bypass_two) ? 2'd2 : {1'b0, bypass_one};
   assign stage_in_first  = read_wait2 ? read_word[31:0] : pack_data[0];
@@ -201,18 +201,20 @@ module sde_outfifo (
 
   always_comb begin
     for (int i = 0; i < STAGES; i++) begin
-      if (pop) begin
-        stage_kept_valid[i] = (i + 1 < STAGES) ? stage_valid[i + 1] : 1'b0;
-        stage_kept_data[i]  = (i + 1 < STAGES) ? stage_data[i + 1] : stage_data[i];
-      end else begin
-        stage_kept_valid[i] = stage_valid[i];
-        stage_kept_data[i]  = stage_data[i];
-      end
+      first_free[i]  = ~stage_valid[i] & (i == 0 || stage_valid[i-1]);
+      second_free[i] = (i >= 1) && ~stage_valid[i-1] && (i == 1 || stage_valid[i-2]);
+      grown_valid[i] = stage_valid[i] |
+                       (first_free[i] & (stage_count_in != 2'd0)) |
+                       (second_free[i] & (stage_count_in == 2'd2));
+      if (stage_valid[i])
+        grown_data[i] = stage_data[i];
+      else if (first_free[i])
+        grown_data[i] = stage_in_first;
+      else
+        grown_data[i] = stage_in_second;
     end
-    for (int i = 0; i < STAGES; i++) begin
-      first_free[i]  = ~stage_kept_valid[i] & (i == 0 || stage_kept_valid[i-1]);
-      second_free[i] = (i >= 1) && ~stage_kept_valid[i-1] && (i == 1 || stage_kept_valid[i-2]);
-    end
+    grown_valid[STAGES] = 1'b0;
+    grown_data[STAGES]  = stage_data[STAGES-1];
   end
 
   always_ff @(posedge clk) begin
@@ -220,15 +222,8 @@ module sde_outfifo (
       if (!rst_n || clear)
         stage_valid[i] <= 1'b0;
       else
-        stage_valid[i] <= stage_kept_valid[i] |
-                          (first_free[i] & (stage_count_in != 2'd0)) |
-                          (second_free[i] & (stage_count_in == 2'd2));
-      if (stage_kept_valid[i])
-        stage_data[i] <= stage_kept_data[i];
-      else if (first_free[i])
-        stage_data[i] <= stage_in_first;
-      else if (second_free[i])
-        stage_data[i] <= stage_in_second;
+        stage_valid[i] <= pop ? grown_valid[i+1] : grown_valid[i];
+      stage_data[i] <= pop ? grown_data[i+1] : grown_data[i];
     end
   end
 
@@ -236,33 +231,55 @@ module sde_outfifo (
   // only covers the cycle in which both rise together.
   assign res_valid = stage_valid[0] & ~bist_own;
   assign res_data  = stage_data[0];
+  assign pop       = res_valid & res_ready;
 
   // CREDITS
-  // A clear hands back only the credits of the results it drops, because
-  // results still in the lanes keep theirs and arrive after an early BIST exit.
-  logic [11:0] credits;
-  logic [11:0] credits_next;
-  logic [11:0] occupancy;
+  // Credits are counted as results in use, in the lanes (taken, not yet
+  // arrived) or in this FIFO. A clear drops only the FIFO's share, because
+  // results still in the lanes arrive after an early BIST exit.
+  // Takes, arrivals and releases are counted a cycle late to keep the ports
+  // off the adders, and credit_ok looks at the count of the cycle before. The
+  // threshold covers both lags, so at least 4 credits remain whenever it is high.
+  // A result that arrives during a clear is dropped, so it is released like a pop.
+  localparam logic [11:0] LAST_ISSUE = CAPACITY - 12'd6;
+
+  logic        taken;
+  logic        arrived;
+  logic        released;
+  logic [11:0] in_lanes;
+  logic [11:0] in_lanes_next;
+  logic [11:0] in_use;
+  logic [11:0] in_use_kept;
 
   always_comb begin
-    if (clear)
-      credits_next = credits + occupancy + {11'd0, out_valid} - {11'd0, credit_take};
-    else
-      credits_next = credits + {11'd0, pop} - {11'd0, credit_take};
+    in_lanes_next = in_lanes;
+    if (taken && !arrived)
+      in_lanes_next = in_lanes + 12'd1;
+    else if (arrived && !taken)
+      in_lanes_next = in_lanes - 12'd1;
+
+    in_use_kept = in_use;
+    if (taken && !released)
+      in_use_kept = in_use + 12'd1;
+    else if (released && !taken)
+      in_use_kept = in_use - 12'd1;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credits   <= CAPACITY;
-      credit_ok <= 1'b1;
-      occupancy <= '0;
+      taken     <= 1'b0;
+      arrived   <= 1'b0;
+      released  <= 1'b0;
+      in_lanes  <= '0;
+      in_use    <= '0;
+      credit_ok <= 1'b0;
     end else begin
-      credits   <= credits_next;
-      credit_ok <= credits_next >= 12'd4;
-      if (clear)
-        occupancy <= '0;
-      else
-        occupancy <= occupancy + {11'd0, out_valid} - {11'd0, pop};
+      taken     <= credit_take;
+      arrived   <= out_valid;
+      released  <= clear ? out_valid : pop;
+      in_lanes  <= in_lanes_next;
+      in_use    <= clear ? in_lanes_next : in_use_kept;
+      credit_ok <= in_use <= LAST_ISSUE;
     end
   end
 
