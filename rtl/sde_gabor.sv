@@ -13,11 +13,10 @@ module sde_gabor (
   // Entry k holds the difference k-1 columns before the newest one. The filter
   // is centred on entry 12, and entries 1 to 3 only delay the result to its slot.
   logic [20:1][8:0] diff_line;
+  logic             inside_6;
 
   // The first row slot zeroes the four columns before the row. After a reset
   // or an aborted row they hold stale values that the first windows would read.
-  logic inside_6;
-
   always_ff @(posedge clk) begin
     inside_6 <= filter_inside;
     if (in_valid) begin
@@ -33,10 +32,19 @@ module sde_gabor (
 
   // STAGE 7: fold
   // Even pairs add the columns at x+i and x-i, odd pairs take x-i minus x+i.
+  // Both have the same lowest bit, so odd pairs 1, 3, 5 and 7 keep only their
+  // upper bits and borrow bit 0 from the even pair.
   logic signed [8:0] centre_tap;
   logic signed [9:0] even_pair_1, even_pair_3, even_pair_4, even_pair_5, even_pair_7, even_pair_8;
-  logic signed [9:0] odd_pair_1, odd_pair_2, odd_pair_3, odd_pair_5, odd_pair_6, odd_pair_7;
+  logic signed [9:0] odd_pair_2, odd_pair_6;
+  logic [9:1]        odd_upper_1, odd_upper_3, odd_upper_5, odd_upper_7;
+  logic [9:0]        odd_full_1, odd_full_3, odd_full_5, odd_full_7;
   logic              inside_7;
+
+  assign odd_full_1 = tap(13) - tap(11);
+  assign odd_full_3 = tap(15) - tap(9);
+  assign odd_full_5 = tap(17) - tap(7);
+  assign odd_full_7 = tap(19) - tap(5);
 
   always_ff @(posedge clk) begin
     centre_tap  <= $signed(diff_line[12]);
@@ -46,47 +54,58 @@ module sde_gabor (
     even_pair_5 <= tap(7)  + tap(17);
     even_pair_7 <= tap(5)  + tap(19);
     even_pair_8 <= tap(4)  + tap(20);
-    odd_pair_1  <= tap(13) - tap(11);
     odd_pair_2  <= tap(14) - tap(10);
-    odd_pair_3  <= tap(15) - tap(9);
-    odd_pair_5  <= tap(17) - tap(7);
     odd_pair_6  <= tap(18) - tap(6);
-    odd_pair_7  <= tap(19) - tap(5);
+    odd_upper_1 <= odd_full_1[9:1];
+    odd_upper_3 <= odd_full_3[9:1];
+    odd_upper_5 <= odd_full_5[9:1];
+    odd_upper_7 <= odd_full_7[9:1];
     inside_7    <= inside_6;
   end
 
   // STAGE 8: coefficient products as shift-adds, four groups per filter
   // CE 64, 43, -26, -24, -9, 2, 1 and SO 43, 50, 26, -9, -7, -2 by the odd pairs.
-  // The rounding constant 128 rides in the smallest group.
-  logic signed [17:0] centre, e1, e3, e4, e5, e7, e8;
-  logic signed [17:0] o1, o2, o3, o5, o6, o7;
-  logic signed [3:0][17:0] even_group_8, odd_group_8;
+  // Groups whose coefficients are all even are kept at half weight, so that
+  // no register holds a bit that is always 0. Two odd groups have the lowest
+  // bit of an even group and store only their upper bits. The rounding
+  // constant 128 rides in a small group.
+  logic signed [15:0] centre, e1, e3, e4, e5, e7, e8;
+  logic signed [15:0] o1, o2, o3, o5, o6, o7;
+  logic signed [15:0] even_43_8, even_far_8, odd_43;
+  logic signed [14:0] even_half_8, odd_half_8;
+  logic signed [13:0] odd_middle_half, odd_far_8;
+  logic [15:1]        odd_43_upper_8;
+  logic [13:1]        odd_middle_half_upper_8;
+  logic signed [11:0] even_tail_8;
   logic               inside_8;
 
-  assign centre = 18'(centre_tap);
-  assign e1 = 18'(even_pair_1);
-  assign e3 = 18'(even_pair_3);
-  assign e4 = 18'(even_pair_4);
-  assign e5 = 18'(even_pair_5);
-  assign e7 = 18'(even_pair_7);
-  assign e8 = 18'(even_pair_8);
-  assign o1 = 18'(odd_pair_1);
-  assign o2 = 18'(odd_pair_2);
-  assign o3 = 18'(odd_pair_3);
-  assign o5 = 18'(odd_pair_5);
-  assign o6 = 18'(odd_pair_6);
-  assign o7 = 18'(odd_pair_7);
+  assign centre = 16'(centre_tap);
+  assign e1 = 16'(even_pair_1);
+  assign e3 = 16'(even_pair_3);
+  assign e4 = 16'(even_pair_4);
+  assign e5 = 16'(even_pair_5);
+  assign e7 = 16'(even_pair_7);
+  assign e8 = 16'(even_pair_8);
+  assign o1 = 16'($signed({odd_upper_1, even_pair_1[0]}));
+  assign o2 = 16'(odd_pair_2);
+  assign o3 = 16'($signed({odd_upper_3, even_pair_3[0]}));
+  assign o5 = 16'($signed({odd_upper_5, even_pair_5[0]}));
+  assign o6 = 16'(odd_pair_6);
+  assign o7 = 16'($signed({odd_upper_7, even_pair_7[0]}));
+
+  assign odd_43          = (o1 <<< 5) + (o1 <<< 3) + (o1 <<< 1) + o1;
+  assign odd_middle_half = 14'((o3 <<< 3) + (o3 <<< 2) + o3 + 16'sd64);
 
   always_ff @(posedge clk) begin
-    even_group_8[0] <= (e1 <<< 5) + (e1 <<< 3) + (e1 <<< 1) + e1;
-    even_group_8[1] <= (centre <<< 6) - (e3 <<< 4) - (e3 <<< 3) - (e3 <<< 1);
-    even_group_8[2] <= - (e4 <<< 4) - (e4 <<< 3) - (e5 <<< 3) - e5;
-    even_group_8[3] <= (e7 <<< 1) + e8 + 18'sd128;
-    odd_group_8[0]  <= (o1 <<< 5) + (o1 <<< 3) + (o1 <<< 1) + o1;
-    odd_group_8[1]  <= (o2 <<< 5) + (o2 <<< 4) + (o2 <<< 1) - (o7 <<< 1);
-    odd_group_8[2]  <= (o3 <<< 4) + (o3 <<< 3) + (o3 <<< 1) + 18'sd128;
-    odd_group_8[3]  <= - (o5 <<< 3) - o5 - (o6 <<< 3) + o6;
-    inside_8        <= inside_7;
+    even_43_8               <= (e1 <<< 5) + (e1 <<< 3) + (e1 <<< 1) + e1;
+    even_half_8             <= 15'((centre <<< 5) - (e3 <<< 3) - (e3 <<< 2) - e3);
+    even_far_8              <= - (e4 <<< 4) - (e4 <<< 3) - (e5 <<< 3) - e5;
+    even_tail_8             <= 12'((e7 <<< 1) + e8 + 16'sd128);
+    odd_43_upper_8          <= odd_43[15:1];
+    odd_half_8              <= 15'((o2 <<< 4) + (o2 <<< 3) + o2 - o7);
+    odd_middle_half_upper_8 <= odd_middle_half[13:1];
+    odd_far_8               <= 14'(- (o5 <<< 3) - o5 - (o6 <<< 3) + o6);
+    inside_8                <= inside_7;
   end
 
   // STAGE 9: filter sums plus 128
@@ -94,10 +113,9 @@ module sde_gabor (
   logic               inside_9;
 
   always_ff @(posedge clk) begin
-    even_sum_9 <= $signed(even_group_8[0]) + $signed(even_group_8[1])
-                + $signed(even_group_8[2]) + $signed(even_group_8[3]);
-    odd_sum_9  <= $signed(odd_group_8[0]) + $signed(odd_group_8[1])
-                + $signed(odd_group_8[2]) + $signed(odd_group_8[3]);
+    even_sum_9 <= 18'(even_43_8) + (18'(even_half_8) <<< 1) + 18'(even_far_8) + 18'(even_tail_8);
+    odd_sum_9  <= 18'($signed({odd_43_upper_8, even_43_8[0]})) + (18'(odd_half_8) <<< 1)
+                + (18'($signed({odd_middle_half_upper_8, even_half_8[0]})) <<< 1) + 18'(odd_far_8);
     inside_9   <= inside_8;
   end
 

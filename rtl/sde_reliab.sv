@@ -25,43 +25,66 @@ module sde_reliab (
   end
 
   // STAGE 10: slopes and magnitudes
+  // A magnitude has the lowest bit of its value, so only bits 7:1 are stored.
   logic signed [8:0] c_10, s_10;
   logic signed [9:0] c_slope_10, s_slope_10;
-  logic [7:0]        c_abs_10, s_abs_10;
+  logic [7:1]        c_upper_10, s_upper_10;
+  logic [7:0]        c_magnitude, s_magnitude;
+
+  assign c_magnitude = 8'(c_centre < 0 ? -c_centre : c_centre);
+  assign s_magnitude = 8'(s_centre < 0 ? -s_centre : s_centre);
 
   always_ff @(posedge clk) begin
     c_10       <= c_centre;
     s_10       <= s_centre;
     c_slope_10 <= 10'(c_in) - 10'(c_previous);
     s_slope_10 <= 10'(s_in) - 10'(s_previous);
-    c_abs_10   <= 8'(c_centre < 0 ? -c_centre : c_centre);
-    s_abs_10   <= 8'(s_centre < 0 ? -s_centre : s_centre);
+    c_upper_10 <= c_magnitude[7:1];
+    s_upper_10 <= s_magnitude[7:1];
   end
 
   // STAGE 11: partial products
   // Each multiply is cut by its second operand into four-bit parts, the top
-  // part of a slope keeping its sign.
+  // part of a slope keeping its sign. Bits 1:0 of |C| * |C|[3:0] are those of
+  // C * C, which is 0 or 1 modulo 4, so only bits 11:2 are stored.
+  logic [7:0]              c_abs, s_abs;
+  logic [11:0]             c_low_product, s_low_product;
   logic signed [8:0]       c_11, s_11;
-  logic [1:0][11:0]        c_square_11, s_square_11;
-  logic signed [2:0][13:0] cs_11;                // C * Sx
-  logic signed [2:0][13:0] sc_11;                // S * Cx
+  logic [11:2]             c_square_low_11, s_square_low_11;
+  logic [11:0]             c_square_high_11, s_square_high_11;
+  logic signed [1:0][12:0] cs_low_11;            // C * Sx, bits 3:0 and 7:4
+  logic signed [1:0][12:0] sc_low_11;            // S * Cx
+  logic signed [9:0]       cs_high_11, sc_high_11;
+
+  assign c_abs         = {c_upper_10, c_10[0]};
+  assign s_abs         = {s_upper_10, s_10[0]};
+  assign c_low_product = c_abs * c_abs[3:0];
+  assign s_low_product = s_abs * s_abs[3:0];
 
   always_ff @(posedge clk) begin
-    c_11           <= c_10;
-    s_11           <= s_10;
-    c_square_11[0] <= c_abs_10 * c_abs_10[3:0];
-    c_square_11[1] <= c_abs_10 * c_abs_10[7:4];
-    s_square_11[0] <= s_abs_10 * s_abs_10[3:0];
-    s_square_11[1] <= s_abs_10 * s_abs_10[7:4];
-    cs_11[0]       <= c_10 * $signed({1'b0, s_slope_10[3:0]});
-    cs_11[1]       <= c_10 * $signed({1'b0, s_slope_10[7:4]});
-    cs_11[2]       <= c_10 * $signed(s_slope_10[9:8]);
-    sc_11[0]       <= s_10 * $signed({1'b0, c_slope_10[3:0]});
-    sc_11[1]       <= s_10 * $signed({1'b0, c_slope_10[7:4]});
-    sc_11[2]       <= s_10 * $signed(c_slope_10[9:8]);
+    c_11             <= c_10;
+    s_11             <= s_10;
+    c_square_low_11  <= c_low_product[11:2];
+    s_square_low_11  <= s_low_product[11:2];
+    c_square_high_11 <= c_abs * c_abs[7:4];
+    s_square_high_11 <= s_abs * s_abs[7:4];
+    cs_low_11[0]     <= c_10 * $signed({1'b0, s_slope_10[3:0]});
+    cs_low_11[1]     <= c_10 * $signed({1'b0, s_slope_10[7:4]});
+    cs_high_11       <= c_10 * $signed(s_slope_10[9:8]);
+    sc_low_11[0]     <= s_10 * $signed({1'b0, c_slope_10[3:0]});
+    sc_low_11[1]     <= s_10 * $signed({1'b0, c_slope_10[7:4]});
+    sc_high_11       <= s_10 * $signed(c_slope_10[9:8]);
   end
 
   // STAGE 12: energy and the two cross products
+  function automatic logic [16:0] square(input logic [11:2] low, input logic lowest, input logic [11:0] high);
+    return 17'({low, 1'b0, lowest}) + {1'b0, high, 4'b0000};
+  endfunction
+
+  function automatic logic signed [18:0] cross_product(input logic [1:0][12:0] low, input logic signed [9:0] high);
+    return 19'($signed(low[0])) + (19'($signed(low[1])) <<< 4) + (19'(high) <<< 8);
+  endfunction
+
   logic signed [8:0]  c_12, s_12;
   logic [16:0]        rho2_12;
   logic signed [18:0] cs_12, sc_12;
@@ -69,43 +92,50 @@ module sde_reliab (
   always_ff @(posedge clk) begin
     c_12    <= c_11;
     s_12    <= s_11;
-    rho2_12 <= 17'(c_square_11[0]) + {1'b0, c_square_11[1], 4'b0000}
-             + 17'(s_square_11[0]) + {1'b0, s_square_11[1], 4'b0000};
-    cs_12   <= 19'($signed(cs_11[0])) + (19'($signed(cs_11[1])) <<< 4) + (19'($signed(cs_11[2])) <<< 8);
-    sc_12   <= 19'($signed(sc_11[0])) + (19'($signed(sc_11[1])) <<< 4) + (19'($signed(sc_11[2])) <<< 8);
+    rho2_12 <= square(c_square_low_11, c_11[0], c_square_high_11) + square(s_square_low_11, s_11[0], s_square_high_11);
+    cs_12   <= cross_product(cs_low_11, cs_high_11);
+    sc_12   <= cross_product(sc_low_11, sc_high_11);
   end
 
-  // STAGE 13: N and 402 * rho2
+  // STAGE 13: N and 201 * rho2
+  // Both sides of the compare are even, so the test runs on E/2 and
+  // TAU * 201 * rho2. The lowest three bits of 201 * rho2 are those of rho2.
   logic signed [8:0]  c_13, s_13;
   logic [16:0]        rho2_13;
   logic signed [18:0] n_13;
-  logic [25:0]        target_13;
+  logic [24:3]        target_upper_13;
+  logic [24:0]        target;
+
+  assign target = {rho2_12, 7'b0} + {1'b0, rho2_12, 6'b0} + {4'b0, rho2_12, 3'b0} + {7'b0, rho2_12};
 
   always_ff @(posedge clk) begin
-    c_13      <= c_12;
-    s_13      <= s_12;
-    rho2_13   <= rho2_12;
-    n_13      <= cs_12 - sc_12;
-    target_13 <= {rho2_12, 8'b0} + {1'b0, rho2_12, 7'b0} + {5'b0, rho2_12, 4'b0} + {8'b0, rho2_12, 1'b0};
+    c_13            <= c_12;
+    s_13            <= s_12;
+    rho2_13         <= rho2_12;
+    n_13            <= cs_12 - sc_12;
+    target_upper_13 <= target[24:3];
   end
 
-  // STAGE 14: E, and TAU * 402 * rho2 as a sum and a carry word
-  // The eight rows of the TAU product go through four levels of 3:2 compressors
-  // and are added only inside the compare. No word can exceed the product,
-  // which stays below 2^34, so nothing is lost at the top.
-  function automatic logic [1:0][33:0] compress(input logic [33:0] a, input logic [33:0] b, input logic [33:0] c);
-    logic [1:0][33:0] words;
+  // STAGE 14: E/2, and the TAU product as a sum and a carry word
+  // The eight rows go through four levels of 3:2 compressors and are added
+  // only inside the compare. No word can exceed the product, which stays below
+  // 2^33, and bits 4:0 of the carry word are always 0.
+  function automatic logic [1:0][32:0] compress(input logic [32:0] a, input logic [32:0] b, input logic [32:0] c);
+    logic [1:0][32:0] words;
     words[0] = a ^ b ^ c;
     words[1] = ((a & b) | (a & c) | (b & c)) << 1;
     return words;
   endfunction
 
-  logic [7:0][33:0] tau_row;
-  logic [1:0][33:0] level_1a, level_1b, level_2a, level_2b, level_3, level_4;
+  logic [24:0]      target_13;
+  logic [7:0][32:0] tau_row;
+  logic [1:0][32:0] level_1a, level_1b, level_2a, level_2b, level_3, level_4;
+
+  assign target_13 = {target_upper_13, rho2_13[2:0]};
 
   always_comb begin
     for (int bit_index = 0; bit_index < 8; bit_index++)
-      tau_row[bit_index] = tau[bit_index] ? 34'(target_13) << bit_index : 34'd0;
+      tau_row[bit_index] = tau[bit_index] ? 33'(target_13) << bit_index : 33'd0;
     level_1a = compress(tau_row[0], tau_row[1], tau_row[2]);
     level_1b = compress(tau_row[3], tau_row[4], tau_row[5]);
     level_2a = compress(level_1a[0], level_1a[1], level_1b[0]);
@@ -114,28 +144,37 @@ module sde_reliab (
     level_4  = compress(level_3[0], level_3[1], level_2b[1]);
   end
 
+  // E/2 is odd exactly when rho2 is, so its bit 0 is not stored.
+  logic signed [26:0] half_error;
   logic signed [8:0]  c_14, s_14;
   logic [16:0]        rho2_14;
-  logic signed [27:0] error_14;
-  logic [33:0]        bound_sum_14, bound_carry_14;
+  logic [26:1]        half_error_upper_14;
+  logic [31:0]        bound_sum_14;
+  logic [32:5]        bound_carry_14;
+
+  assign half_error = (27'(n_13) <<< 7) - $signed({2'b00, target_13});
 
   always_ff @(posedge clk) begin
-    c_14           <= c_13;
-    s_14           <= s_13;
-    rho2_14        <= rho2_13;
-    error_14       <= (28'(n_13) <<< 8) - $signed({2'b00, target_13});
-    bound_sum_14   <= level_4[0];
-    bound_carry_14 <= level_4[1];
+    c_14                <= c_13;
+    s_14                <= s_13;
+    rho2_14             <= rho2_13;
+    half_error_upper_14 <= half_error[26:1];
+    bound_sum_14        <= level_4[0][31:0];
+    bound_carry_14      <= level_4[1][32:5];
   end
 
-  // STAGE 15: strict compare |E| * 256 < TAU * 402 * rho2
-  logic signed [37:0] scaled_error;
-  logic signed [37:0] above;
-  logic signed [37:0] below;
+  // STAGE 15: strict compare |E/2| * 256 < TAU * 201 * rho2
+  logic signed [35:0] scaled_error;
+  logic signed [35:0] bound_sum;
+  logic signed [35:0] bound_carry;
+  logic signed [35:0] above;
+  logic signed [35:0] below;
 
-  assign scaled_error = 38'(error_14) <<< 8;
-  assign above        = scaled_error - $signed({4'b0, bound_sum_14}) - $signed({4'b0, bound_carry_14});
-  assign below        = scaled_error + $signed({4'b0, bound_sum_14}) + $signed({4'b0, bound_carry_14});
+  assign scaled_error = 36'($signed({half_error_upper_14, rho2_14[0], 8'h00}));
+  assign bound_sum    = $signed({4'b0, bound_sum_14});
+  assign bound_carry  = $signed({3'b0, bound_carry_14, 5'b00000});
+  assign above        = scaled_error - bound_sum - bound_carry;
+  assign below        = scaled_error + bound_sum + bound_carry;
 
   always_ff @(posedge clk) begin
     c_out    <= c_14;
