@@ -1,7 +1,5 @@
 // One disparity lane: phase difference, octant fold, division, table lookup and match score.
-module sde_lane #(
-  parameter int INDEX = 0
-) (
+module sde_lane (
   input  logic               clk,
 
   // LEFT EYE HOP
@@ -9,7 +7,7 @@ module sde_lane #(
   input  logic signed [8:0]  sl,
   input  logic [16:0]        rho2l,
   input  logic               rell,
-  input  logic [2:0]         open_lanes,   // lanes whose right column lies inside the row
+  input  logic               open,         // the right column lies inside the row
 
   // RIGHT EYE DELAY TAP
   input  logic signed [8:0]  cr,
@@ -24,39 +22,58 @@ module sde_lane #(
   output logic signed [7:0]  residual      // phase residual in 1/16 pixel
 );
 
-  // PRODUCTS
-  logic signed [17:0] prod_cc;
-  logic signed [17:0] prod_ss;
-  logic signed [17:0] prod_cs;
-  logic signed [17:0] prod_sc;
+  // PARTIAL PRODUCTS
+  // Each right value is split into a signed high part and an unsigned low nibble, and the four
+  // parts of Re and Im are summed in the next stage. A whole 9x9 product does not fit one cycle.
+  logic signed [4:0]  cr_high;
+  logic signed [4:0]  sr_high;
+  logic signed [4:0]  cr_low;
+  logic signed [4:0]  sr_low;
+  logic signed [12:0] part_cc_high;
+  logic signed [12:0] part_ss_high;
+  logic signed [12:0] part_cs_high;
+  logic signed [12:0] part_sc_high;
+  logic signed [12:0] part_cc_low;
+  logic signed [12:0] part_ss_low;
+  logic signed [12:0] part_cs_low;
+  logic signed [12:0] part_sc_low;
   logic [17:0]        sum_1;
   logic               reliable_1;
 
+  assign cr_high = cr[8:4];
+  assign sr_high = sr[8:4];
+  assign cr_low  = $signed({1'b0, cr[3:0]});
+  assign sr_low  = $signed({1'b0, sr[3:0]});
+
   always_ff @(posedge clk) begin
-    prod_cc    <= cl * cr;
-    prod_ss    <= sl * sr;
-    prod_cs    <= cl * sr;
-    prod_sc    <= sl * cr;
-    sum_1      <= rho2l + rho2r;
-    reliable_1 <= (open_lanes > 3'(INDEX)) && rell && relr;
+    part_cc_high <= cl * cr_high;
+    part_ss_high <= sl * sr_high;
+    part_cs_high <= cl * sr_high;
+    part_sc_high <= sl * cr_high;
+    part_cc_low  <= cl * cr_low;
+    part_ss_low  <= sl * sr_low;
+    part_cs_low  <= cl * sr_low;
+    part_sc_low  <= sl * cr_low;
+    sum_1        <= rho2l + rho2r;
+    reliable_1   <= open && rell && relr;
   end
 
   // REAL AND IMAGINARY PARTS
-  logic signed [18:0] real_part;
-  logic signed [18:0] imag_part;
+  logic signed [17:0] real_part;
+  logic signed [17:0] imag_part;
   logic [17:0]        sum_2;
   logic               reliable_2;
 
   always_ff @(posedge clk) begin
-    real_part  <= prod_cc + prod_ss;
-    imag_part  <= prod_cs - prod_sc;
+    real_part  <= ((18'(part_cc_high) + 18'(part_ss_high)) <<< 4) + 18'(part_cc_low) + 18'(part_ss_low);
+    imag_part  <= ((18'(part_cs_high) - 18'(part_sc_high)) <<< 4) + 18'(part_cs_low) - 18'(part_sc_low);
     sum_2      <= sum_1;
     reliable_2 <= reliable_1;
   end
 
   // ABSOLUTE VALUES
-  logic signed [18:0] real_negated;
-  logic signed [18:0] imag_negated;
+  logic signed [17:0] real_negated;
+  logic signed [17:0] imag_negated;
   logic [16:0]        real_abs;
   logic [16:0]        imag_abs;
   logic               real_neg;
@@ -68,10 +85,10 @@ module sde_lane #(
   assign imag_negated = -imag_part;
 
   always_ff @(posedge clk) begin
-    real_abs   <= real_part[18] ? real_negated[16:0] : real_part[16:0];
-    imag_abs   <= imag_part[18] ? imag_negated[16:0] : imag_part[16:0];
-    real_neg   <= real_part[18];
-    imag_neg   <= imag_part[18];
+    real_abs   <= real_part[17] ? real_negated[16:0] : real_part[16:0];
+    imag_abs   <= imag_part[17] ? imag_negated[16:0] : imag_part[16:0];
+    real_neg   <= real_part[17];
+    imag_neg   <= imag_part[17];
     sum_3      <= sum_2;
     reliable_3 <= reliable_2;
   end
@@ -120,8 +137,8 @@ module sde_lane #(
   logic [8:0]  mag_value;
   logic [10:0] angle;
   logic [8:0]  mag;
-  logic [16:0] den_5;
-  logic [22:0] side_5;
+  logic [16:0] mag_den;
+  logic [21:0] side_15;
 
   sde_atan_rom u_atan_rom (
     .index (quotient),
@@ -133,41 +150,37 @@ module sde_lane #(
     .value (mag_value)
   );
 
+  // Both products zero forces den to 1 for the divider, but M must be 0 there.
   always_ff @(posedge clk) begin
-    angle  <= atan_value;
-    mag    <= mag_value;
-    den_5  <= quotient_den;
-    side_5 <= quotient_side;
+    angle   <= atan_value;
+    mag     <= mag_value;
+    mag_den <= quotient_side[0] ? '0 : quotient_den;
+    side_15 <= quotient_side[22:1];
   end
 
   // QUADRANT AND MAGNITUDE PRODUCTS
-  logic [17:0]        sum_5;
-  logic               reliable_5;
-  logic               swap_5;
-  logic               real_neg_5;
-  logic               imag_neg_5;
-  logic               zero_5;
-  logic [16:0]        mag_den;
+  logic [17:0]        sum_15;
+  logic               reliable_15;
+  logic               swap_15;
+  logic               real_neg_15;
+  logic               imag_neg_15;
   logic               angle_negate;
   logic signed [13:0] angle_offset;
   logic signed [13:0] angle_rounded;
   logic [20:0]        mag_high;
   logic [21:0]        mag_low;
   logic signed [18:0] margin;
-  logic [17:0]        sum_6;
-  logic               reliable_6;
-  logic signed [7:0]  residual_6;
+  logic [17:0]        sum_16;
+  logic               reliable_16;
+  logic signed [7:0]  residual_16;
 
-  assign {sum_5, reliable_5, swap_5, real_neg_5, imag_neg_5, zero_5} = side_5;
+  assign {sum_15, reliable_15, swap_15, real_neg_15, imag_neg_15} = side_15;
 
-  // Both products zero forces den to 1 for the divider, but M must be 0 there.
-  assign mag_den = zero_5 ? '0 : den_5;
-
-  // t = +-(C +- angle) folded into one add, with the rounding constant 32 inside C.
-  assign angle_negate = swap_5 ^ real_neg_5 ^ imag_neg_5;
+  // The quadrant restore and the rounding constant 32 fold into one offset and one add.
+  assign angle_negate = swap_15 ^ real_neg_15 ^ imag_neg_15;
 
   always_comb begin
-    case ({swap_5, real_neg_5, imag_neg_5})
+    case ({swap_15, real_neg_15, imag_neg_15})
       3'b000:  angle_offset = 14'sd32;
       3'b001:  angle_offset = 14'sd32;
       3'b010:  angle_offset = 14'sd4128;
@@ -182,42 +195,42 @@ module sde_lane #(
   assign angle_rounded = angle_offset + (angle_negate ? -$signed({3'b000, angle}) : $signed({3'b000, angle}));
 
   always_ff @(posedge clk) begin
-    mag_high   <= mag_den * mag[8:5];
-    mag_low    <= mag_den * mag[4:0];
-    margin     <= $signed({1'b0, sum_5}) - $signed({1'b0, mag_den, 1'b0});
-    sum_6      <= sum_5;
-    reliable_6 <= reliable_5;
-    residual_6 <= angle_rounded[13:6];
+    mag_high    <= mag_den * mag[8:5];
+    mag_low     <= mag_den * mag[4:0];
+    margin      <= $signed({1'b0, sum_15}) - $signed({1'b0, mag_den, 1'b0});
+    sum_16      <= sum_15;
+    reliable_16 <= reliable_15;
+    residual_16 <= angle_rounded[13:6];
   end
 
   // MAGNITUDE SUM
   logic [25:0]        mag_product;
   logic [15:0]        mag_scaled;
-  logic signed [18:0] margin_7;
-  logic [17:0]        sum_7;
-  logic               reliable_7;
-  logic signed [7:0]  residual_7;
+  logic signed [18:0] margin_17;
+  logic [17:0]        sum_17;
+  logic               reliable_17;
+  logic signed [7:0]  residual_17;
 
   assign mag_product = {mag_high, 5'b00000} + {4'b0000, mag_low};
 
   always_ff @(posedge clk) begin
-    mag_scaled <= mag_product[25:10];
-    margin_7   <= margin;
-    sum_7      <= sum_6;
-    reliable_7 <= reliable_6;
-    residual_7 <= residual_6;
+    mag_scaled  <= mag_product[25:10];
+    margin_17   <= margin;
+    sum_17      <= sum_16;
+    reliable_17 <= reliable_16;
+    residual_17 <= residual_16;
   end
 
   // MATCH SCORE
   logic signed [19:0] score_raw;
 
-  assign score_raw = margin_7 - $signed({3'b000, mag_scaled, 1'b0});
+  assign score_raw = margin_17 - $signed({3'b000, mag_scaled, 1'b0});
 
   always_ff @(posedge clk) begin
     score    <= score_raw[19] ? '0 : score_raw[17:0];
-    sum      <= sum_7;
-    reliable <= reliable_7;
-    residual <= residual_7;
+    sum      <= sum_17;
+    reliable <= reliable_17;
+    residual <= residual_17;
   end
 
 endmodule

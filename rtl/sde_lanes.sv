@@ -27,15 +27,14 @@ module sde_lanes #(
   output logic [31:0]       out_data
 );
 
-  localparam int LANE_STAGES = 18;                              // sde_lane input to score
-  localparam int LATENCY     = LANES + LANE_STAGES + 8 + 1;     // input register to result register
+  localparam int LANE_STAGES = 18;                           // sde_lane inputs to score
+  localparam int LATENCY     = LANES + LANE_STAGES + 8 + 1;  // input register to result word
   localparam int TAG         = 7;
-  localparam int LEFT        = 9 + 9 + 17 + 1 + 3;
-  localparam int RIGHT       = 9 + 9 + 17 + 1;
+  localparam int EYE         = 9 + 9 + 17 + 1;
 
   // SLOT VALID CHAIN
-  // Fill slots at the start of a row carry no result and are dropped here, so every register below
-  // advances on result columns only.
+  // Fill slots at the start of a row carry no result and are dropped here, so every register
+  // below advances on result columns only.
   logic [LATENCY:0] valid;
 
   always_ff @(posedge clk) begin
@@ -48,123 +47,160 @@ module sde_lanes #(
 
   assign out_valid = valid[LATENCY];
 
-  // OPEN LANES
-  // Lane k is open when x - 16*BASE - 8k >= 0.
-  logic signed [13:0] lead;
-  logic [2:0]         open_lanes;
-
-  assign lead = $signed({2'b00, flt_x}) - $signed({6'd0, flt_base, 4'd0});
-
-  always_comb begin
-    open_lanes = '0;
-    for (int k = 0; k < LANES; k++) begin
-      if (!lead[13] && lead[12:0] >= 13'(8 * k)) begin
-        open_lanes = 3'(k + 1);
-      end
-    end
-  end
-
   // INPUT REGISTER
-  logic [LEFT-1:0]  left  [LANES];
-  logic [RIGHT-1:0] right [LANES];
+  logic [EYE-1:0] left_in;
+  logic [EYE-1:0] right_in;
+  logic [8:0]     column;                                    // x / 8
+  logic [TAG-1:0] tag_in;                                    // {sof, eol, eof, base}
 
   always_ff @(posedge clk) begin
-    left[0]  <= {flt_cl, flt_sl, flt_rho2l, flt_rell, open_lanes};
-    right[0] <= {flt_cr, flt_sr, flt_rho2r, flt_relr};
+    left_in  <= {flt_cl, flt_sl, flt_rho2l, flt_rell};
+    right_in <= {flt_cr, flt_sr, flt_rho2r, flt_relr};
+    column   <= flt_x[11:3];
+    tag_in   <= {flt_sof, flt_eol, flt_eof, flt_base};
   end
 
-  // LEFT HOPS AND RIGHT DELAY SECTIONS
-  for (genvar k = 1; k < LANES; k++) begin : g_hop
-    always_ff @(posedge clk) begin
-      if (valid[k-1]) begin
-        left[k] <= left[k-1];
+  // OPEN LANES
+  // Lane k is open when x - 16*BASE - 8k >= 0, that is when x/8 - 2*BASE >= k.
+  logic signed [9:0] lead;
+  logic [2:0]        lead_count;
+
+  assign lead = $signed({1'b0, column}) - $signed({5'd0, tag_in[3:0], 1'b0});
+
+  always_comb begin
+    lead_count = '0;
+    for (int k = 0; k < LANES; k++) begin
+      if (!lead[9] && lead[8:0] >= 9'(k)) begin
+        lead_count = 3'(k + 1);
       end
     end
-
-    sde_delay #(
-      .WIDTH (RIGHT),
-      .DEPTH (9)
-    ) u_section (
-      .clk   (clk),
-      .shift (valid[k-1]),
-      .din   (right[k-1]),
-      .dout  (right[k])
-    );
   end
 
   // TAG DELAY
-  logic [TAG-1:0] tag [LANES+1];
+  logic [TAG-1:0] tag_delayed;
 
   sde_delay #(
     .WIDTH (TAG),
-    .DEPTH (LANE_STAGES + 1)
+    .DEPTH (LANE_STAGES)
   ) u_tag_delay (
     .clk   (clk),
     .shift (1'b1),
-    .din   ({flt_sof, flt_eol, flt_eof, flt_base}),
-    .dout  (tag[0])
+    .din   (tag_in),
+    .dout  (tag_delayed)
   );
 
-  // LANES AND SELECTOR
-  logic              best_found    [LANES+1];
-  logic [17:0]       best_score    [LANES+1];
-  logic [17:0]       best_sum      [LANES+1];
-  logic [2:0]        best_lane     [LANES+1];
-  logic signed [7:0] best_residual [LANES+1];
-
-  assign best_found[0]    = 1'b0;
-  assign best_score[0]    = '0;
-  assign best_sum[0]      = '0;
-  assign best_lane[0]     = '0;
-  assign best_residual[0] = '0;
-
+  // LANES
   for (genvar k = 0; k < LANES; k++) begin : g_lane
+    logic [EYE-1:0]    left;
+    logic [EYE-1:0]    right;
+    logic [2:0]        open_count;
+    logic              open;
     logic              reliable;
     logic [17:0]       score;
     logic [17:0]       sum;
     logic signed [7:0] residual;
 
-    sde_lane #(
-      .INDEX (k)
-    ) u_lane (
-      .clk        (clk),
-      .cl         (left[k][LEFT-1 -: 9]),
-      .sl         (left[k][LEFT-10 -: 9]),
-      .rho2l      (left[k][LEFT-19 -: 17]),
-      .rell       (left[k][3]),
-      .open_lanes (left[k][2:0]),
-      .cr         (right[k][RIGHT-1 -: 9]),
-      .sr         (right[k][RIGHT-10 -: 9]),
-      .rho2r      (right[k][RIGHT-19 -: 17]),
-      .relr       (right[k][0]),
-      .reliable   (reliable),
-      .score      (score),
-      .sum        (sum),
-      .residual   (residual)
-    );
+    // Left eye hop and right delay section
+    if (k == 0) begin : g_first
+      assign left       = left_in;
+      assign right      = right_in;
+      assign open_count = lead_count;
+      assign open       = !lead[9];
+    end else begin : g_next
+      always_ff @(posedge clk) begin
+        if (valid[k-1]) begin
+          left       <= g_lane[k-1].left;
+          open_count <= g_lane[k-1].open_count;
+        end
+      end
 
-    sde_select #(
-      .INDEX (k),
-      .TAG   (TAG)
-    ) u_select (
-      .clk              (clk),
-      .best_found_in    (best_found[k]),
-      .best_score_in    (best_score[k]),
-      .best_sum_in      (best_sum[k]),
-      .best_lane_in     (best_lane[k]),
-      .best_residual_in (best_residual[k]),
-      .tag_in           (tag[k]),
-      .lane_reliable    (reliable),
-      .lane_score       (score),
-      .lane_sum         (sum),
-      .lane_residual    (residual),
-      .best_found       (best_found[k+1]),
-      .best_score       (best_score[k+1]),
-      .best_sum         (best_sum[k+1]),
-      .best_lane        (best_lane[k+1]),
-      .best_residual    (best_residual[k+1]),
-      .tag              (tag[k+1])
+      sde_delay #(
+        .WIDTH (EYE),
+        .DEPTH (9)
+      ) u_section (
+        .clk   (clk),
+        .shift (valid[k-1]),
+        .din   (g_lane[k-1].right),
+        .dout  (right)
+      );
+
+      assign open = open_count > 3'(k);
+    end
+
+    sde_lane u_lane (
+      .clk      (clk),
+      .cl       (left[EYE-1 -: 9]),
+      .sl       (left[EYE-10 -: 9]),
+      .rho2l    (left[EYE-19 -: 17]),
+      .rell     (left[0]),
+      .open     (open),
+      .cr       (right[EYE-1 -: 9]),
+      .sr       (right[EYE-10 -: 9]),
+      .rho2r    (right[EYE-19 -: 17]),
+      .relr     (right[0]),
+      .reliable (reliable),
+      .score    (score),
+      .sum      (sum),
+      .residual (residual)
     );
+  end
+
+  // SELECTOR
+  for (genvar k = 0; k < LANES; k++) begin : g_select
+    logic              found;
+    logic [17:0]       score;
+    logic [17:0]       sum;
+    logic [2:0]        lane;
+    logic signed [7:0] residual;
+    logic [TAG-1:0]    tag;
+
+    if (k == 0) begin : g_first
+      sde_select #(
+        .INDEX (0),
+        .TAG   (TAG)
+      ) u_select (
+        .clk              (clk),
+        .best_found_in    (1'b0),
+        .best_score_in    (18'd0),
+        .best_sum_in      (18'd0),
+        .best_lane_in     (3'd0),
+        .best_residual_in (8'sd0),
+        .tag_in           (tag_delayed),
+        .lane_reliable    (g_lane[0].reliable),
+        .lane_score       (g_lane[0].score),
+        .lane_sum         (g_lane[0].sum),
+        .lane_residual    (g_lane[0].residual),
+        .best_found       (found),
+        .best_score       (score),
+        .best_sum         (sum),
+        .best_lane        (lane),
+        .best_residual    (residual),
+        .tag              (tag)
+      );
+    end else begin : g_next
+      sde_select #(
+        .INDEX (k),
+        .TAG   (TAG)
+      ) u_select (
+        .clk              (clk),
+        .best_found_in    (g_select[k-1].found),
+        .best_score_in    (g_select[k-1].score),
+        .best_sum_in      (g_select[k-1].sum),
+        .best_lane_in     (g_select[k-1].lane),
+        .best_residual_in (g_select[k-1].residual),
+        .tag_in           (g_select[k-1].tag),
+        .lane_reliable    (g_lane[k].reliable),
+        .lane_score       (g_lane[k].score),
+        .lane_sum         (g_lane[k].sum),
+        .lane_residual    (g_lane[k].residual),
+        .best_found       (found),
+        .best_score       (score),
+        .best_sum         (sum),
+        .best_lane        (lane),
+        .best_residual    (residual),
+        .tag              (tag)
+      );
+    end
   end
 
   // CONFIDENCE AND RESULT WORD
@@ -172,12 +208,12 @@ module sde_lanes #(
     .TAG (TAG)
   ) u_conf (
     .clk      (clk),
-    .found    (best_found[LANES]),
-    .score    (best_score[LANES]),
-    .sum      (best_sum[LANES]),
-    .lane     (best_lane[LANES]),
-    .residual (best_residual[LANES]),
-    .tag_in   (tag[LANES]),
+    .found    (g_select[LANES-1].found),
+    .score    (g_select[LANES-1].score),
+    .sum      (g_select[LANES-1].sum),
+    .lane     (g_select[LANES-1].lane),
+    .residual (g_select[LANES-1].residual),
+    .tag_in   (g_select[LANES-1].tag),
     .result   (out_data)
   );
 
