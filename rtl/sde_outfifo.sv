@@ -227,9 +227,10 @@ module sde_outfifo (
     end
   end
 
+  // The synchronised reset closes the port a cycle before the flops clear.
   // The engine flushes before it takes the memories, so gating with bist_own
   // only covers the cycle in which both rise together.
-  assign res_valid = stage_valid[0] & ~bist_own;
+  assign res_valid = stage_valid[0] & rst_n & ~bist_own;
   assign res_data  = stage_data[0];
   assign pop       = res_valid & res_ready;
 

@@ -43,6 +43,9 @@ module sde_regs (
   localparam logic [31:0] ID_VALUE     = 32'h5DE0_0100;
 
   // WRITE ADDRESS AND DATA
+  logic        aw_open;
+  logic        w_open;
+  logic        b_pending;
   logic        aw_held;
   logic [9:0]  aw_index;
   logic        w_held;
@@ -54,19 +57,24 @@ module sde_regs (
   logic        write_now;
   logic        aw_held_next;
   logic        w_held_next;
-  logic        bvalid_next;
+  logic        b_pending_next;
   logic [9:0]  write_index;
   logic [10:0] write_data;
   logic [1:0]  write_strb;
+
+  // The synchronised reset closes the handshakes a cycle before the flops clear.
+  assign awready = aw_open & rst_n;
+  assign wready  = w_open & rst_n;
+  assign bvalid  = b_pending & rst_n;
 
   assign aw_take = awvalid & awready;
   assign w_take  = wvalid & wready;
 
   // The write takes effect in the cycle in which the second half arrives.
-  assign write_now    = (aw_held | aw_take) & (w_held | w_take);
-  assign aw_held_next = (aw_held | aw_take) & ~write_now;
-  assign w_held_next  = (w_held | w_take) & ~write_now;
-  assign bvalid_next  = write_now | (bvalid & ~bready);
+  assign write_now      = (aw_held | aw_take) & (w_held | w_take);
+  assign aw_held_next   = (aw_held | aw_take) & ~write_now;
+  assign w_held_next    = (w_held | w_take) & ~write_now;
+  assign b_pending_next = write_now | (b_pending & ~bready);
 
   assign write_index = aw_held ? aw_index : awaddr[11:2];
   assign write_data  = w_held ? w_data : wdata[10:0];
@@ -74,17 +82,17 @@ module sde_regs (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      aw_held <= 1'b0;
-      w_held  <= 1'b0;
-      bvalid  <= 1'b0;
-      awready <= 1'b0;
-      wready  <= 1'b0;
+      aw_held   <= 1'b0;
+      w_held    <= 1'b0;
+      b_pending <= 1'b0;
+      aw_open   <= 1'b0;
+      w_open    <= 1'b0;
     end else begin
-      aw_held <= aw_held_next;
-      w_held  <= w_held_next;
-      bvalid  <= bvalid_next;
-      awready <= ~aw_held_next & ~bvalid_next;
-      wready  <= ~w_held_next & ~bvalid_next;
+      aw_held   <= aw_held_next;
+      w_held    <= w_held_next;
+      b_pending <= b_pending_next;
+      aw_open   <= ~aw_held_next & ~b_pending_next;
+      w_open    <= ~w_held_next & ~b_pending_next;
     end
   end
 
@@ -129,20 +137,24 @@ module sde_regs (
   end
 
   // READ CHANNEL
+  logic        ar_open;
+  logic        r_pending;
   logic        ar_take;
-  logic        rvalid_next;
+  logic        r_pending_next;
   logic [31:0] read_value;
 
-  assign ar_take     = arvalid & arready;
-  assign rvalid_next = ar_take | (rvalid & ~rready);
+  assign arready        = ar_open & rst_n;
+  assign rvalid         = r_pending & rst_n;
+  assign ar_take        = arvalid & arready;
+  assign r_pending_next = ar_take | (r_pending & ~rready);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rvalid  <= 1'b0;
-      arready <= 1'b0;
+      r_pending <= 1'b0;
+      ar_open   <= 1'b0;
     end else begin
-      rvalid  <= rvalid_next;
-      arready <= ~rvalid_next;
+      r_pending <= r_pending_next;
+      ar_open   <= ~r_pending_next;
     end
   end
 
