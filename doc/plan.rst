@@ -245,8 +245,10 @@ taken as 0:
 * ``Cx = C(x+1) - C(x-1)`` and ``Sx = S(x+1) - S(x-1)`` (10 bits signed).
 * ``N = C*Sx - S*Cx`` (19 bits signed). ``N`` is about twice the phase
   derivative times ``rho2``, and the derivative is about ``k0 = pi/4``.
-* ``E = 256*N - 402*rho2`` (402 is ``2*k0`` in units of 1/256).
-* The column is reliable when ``|E| * 256 < TAU * 402 * rho2``, where ``TAU`` is
+* ``E = 256*N - 362*rho2``, where 362 is ``2*sin(k0)`` in units of 1/256,
+  because ``Cx`` and ``Sx`` are central differences and an ideal sinusoid of
+  wavelength 8 gives ``N = 2*sin(k0)*rho2``.
+* The column is reliable when ``|E| * 256 < TAU * 362 * rho2``, where ``TAU`` is
   the shadowed register in units of 1/256. The compare is strict, so a column
   with ``rho2 = 0`` is never reliable.
 

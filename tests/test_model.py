@@ -349,8 +349,8 @@ def literal_eye(pixels, tau):
         for x in range(width):
             rho2[y][x] = c[y][x] ** 2 + s[y][x] ** 2
             n = c[y][x] * (at(s, x + 1) - at(s, x - 1)) - s[y][x] * (at(c, x + 1) - at(c, x - 1))
-            e = 256 * n - 402 * rho2[y][x]
-            reliable[y][x] = abs(e) * 256 < tau * 402 * rho2[y][x]
+            e = 256 * n - 362 * rho2[y][x]
+            reliable[y][x] = abs(e) * 256 < tau * 362 * rho2[y][x]
     return c, s, rho2, reliable
 
 
