@@ -168,7 +168,8 @@ module sde_lane (
   logic signed [13:0] angle_offset;
   logic signed [13:0] angle_rounded;
   logic [20:0]        mag_high;
-  logic [21:0]        mag_low;
+  logic [21:0]        mag_low_full;
+  logic [16:0]        mag_low;
   logic signed [18:0] margin;
   logic [17:0]        sum_16;
   logic               reliable_16;
@@ -192,11 +193,13 @@ module sde_lane (
     endcase
   end
 
+  assign mag_low_full = mag_den * mag[4:0];
+
   assign angle_rounded = angle_offset + (angle_negate ? -$signed({3'b000, angle}) : $signed({3'b000, angle}));
 
   always_ff @(posedge clk) begin
     mag_high    <= mag_den * mag[8:5];
-    mag_low     <= mag_den * mag[4:0];
+    mag_low     <= mag_low_full[21:5];
     margin      <= $signed({1'b0, sum_15}) - $signed({1'b0, mag_den, 1'b0});
     sum_16      <= sum_15;
     reliable_16 <= reliable_15;
@@ -204,17 +207,18 @@ module sde_lane (
   end
 
   // MAGNITUDE SUM
-  logic [25:0]        mag_product;
+  logic [21:0]        mag_product;
   logic [15:0]        mag_scaled;
   logic signed [18:0] margin_17;
   logic [17:0]        sum_17;
   logic               reliable_17;
   logic signed [7:0]  residual_17;
 
-  assign mag_product = {mag_high, 5'b00000} + {4'b0000, mag_low};
+  // The low five bits of the second product cannot carry into bit 10, so they are not registered.
+  assign mag_product = {1'b0, mag_high} + {5'd0, mag_low};
 
   always_ff @(posedge clk) begin
-    mag_scaled  <= mag_product[25:10];
+    mag_scaled  <= mag_product[20:5];
     margin_17   <= margin;
     sum_17      <= sum_16;
     reliable_17 <= reliable_16;

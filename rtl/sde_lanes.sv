@@ -63,16 +63,13 @@ module sde_lanes #(
   // OPEN LANES
   // Lane k is open when x - 16*BASE - 8k >= 0, that is when x/8 - 2*BASE >= k.
   logic signed [9:0] lead;
-  logic [2:0]        lead_count;
+  logic [LANES-1:0]  lead_open;
 
   assign lead = $signed({1'b0, column}) - $signed({5'd0, tag_in[3:0], 1'b0});
 
   always_comb begin
-    lead_count = '0;
     for (int k = 0; k < LANES; k++) begin
-      if (!lead[9] && lead[8:0] >= 9'(k)) begin
-        lead_count = 3'(k + 1);
-      end
+      lead_open[k] = !lead[9] && lead[8:0] >= 9'(k);
     end
   end
 
@@ -93,8 +90,7 @@ module sde_lanes #(
   for (genvar k = 0; k < LANES; k++) begin : g_lane
     logic [EYE-1:0]    left;
     logic [EYE-1:0]    right;
-    logic [2:0]        open_count;
-    logic              open;
+    logic [LANES-1:k]  open;                                 // this lane and those after it
     logic              reliable;
     logic [17:0]       score;
     logic [17:0]       sum;
@@ -102,15 +98,14 @@ module sde_lanes #(
 
     // Left eye hop and right delay section
     if (k == 0) begin : g_first
-      assign left       = left_in;
-      assign right      = right_in;
-      assign open_count = lead_count;
-      assign open       = !lead[9];
+      assign left  = left_in;
+      assign right = right_in;
+      assign open  = lead_open;
     end else begin : g_next
       always_ff @(posedge clk) begin
         if (valid[k-1]) begin
-          left       <= g_lane[k-1].left;
-          open_count <= g_lane[k-1].open_count;
+          left <= g_lane[k-1].left;
+          open <= g_lane[k-1].open[LANES-1:k];
         end
       end
 
@@ -123,8 +118,6 @@ module sde_lanes #(
         .din   (g_lane[k-1].right),
         .dout  (right)
       );
-
-      assign open = open_count > 3'(k);
     end
 
     sde_lane u_lane (
@@ -133,7 +126,7 @@ module sde_lanes #(
       .sl       (left[EYE-10 -: 9]),
       .rho2l    (left[EYE-19 -: 17]),
       .rell     (left[0]),
-      .open     (open),
+      .open     (open[k]),
       .cr       (right[EYE-1 -: 9]),
       .sr       (right[EYE-10 -: 9]),
       .rho2r    (right[EYE-19 -: 17]),
