@@ -39,13 +39,13 @@ module sde_conf #(
   );
 
   // RESULT FIELDS
-  logic              out_found;
-  logic [2:0]        out_lane;
-  logic signed [7:0] out_residual;
-  logic              out_sof;
-  logic              out_eol;
-  logic              out_eof;
-  logic [3:0]        out_base;
+  logic               out_found;
+  logic [2:0]         out_lane;
+  logic signed [7:0]  out_residual;
+  logic               out_sof;
+  logic               out_eol;
+  logic               out_eof;
+  logic [3:0]         out_base;
   logic signed [12:0] disparity_next;
 
   assign {out_found, out_lane, out_residual, out_sof, out_eol, out_eof, out_base} = side;

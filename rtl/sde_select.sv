@@ -33,7 +33,7 @@ module sde_select #(
   end
 
   if (INDEX == 0) begin : g_first
-    // The fields of an empty best are never read, so lane 0 is copied as it is.
+    // Fields of a best that was not found never reach the result, so lane 0 needs no mux.
     always_ff @(posedge clk) begin
       best_found    <= lane_reliable;
       best_score    <= lane_score;
@@ -42,7 +42,6 @@ module sde_select #(
     end
 
     assign best_lane = 3'd0;
-
   end else begin : g_next
     localparam int LANE_BITS = $clog2(INDEX + 1);
 
