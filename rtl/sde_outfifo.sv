@@ -2,6 +2,7 @@
 module sde_outfifo (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,        // copy of rst_n for res_valid
 
   // LANE RESULTS
   input  logic        out_valid,
@@ -228,9 +229,10 @@ module sde_outfifo (
   end
 
   // The synchronised reset closes the port a cycle before the flops clear.
-  // The engine flushes before it takes the memories, so gating with bist_own
-  // only covers the cycle in which both rise together.
-  assign res_valid = stage_valid[0] & rst_n & ~bist_own;
+  // The engine raises fifo_flush with bist_own, and the flush pulse closes the
+  // port in that first cycle. bist_own itself is kept off the port, because it
+  // fans out to every memory wrapper.
+  assign res_valid = stage_valid[0] & port_rst_n & ~fifo_flush & ~bist_exit;
   assign res_data  = stage_data[0];
   assign pop       = res_valid & res_ready;
 

@@ -2,6 +2,7 @@
 module sde_regs (
   input  logic        clk,               // reg_clk
   input  logic        rst_n,             // synchronised register reset
+  input  logic        port_rst_n,        // copy of rst_n for the handshakes
 
   // AXI4-LITE
   input  logic        awvalid,
@@ -63,9 +64,9 @@ module sde_regs (
   logic [1:0]  write_strb;
 
   // The synchronised reset closes the handshakes a cycle before the flops clear.
-  assign awready = aw_open & rst_n;
-  assign wready  = w_open & rst_n;
-  assign bvalid  = b_pending & rst_n;
+  assign awready = aw_open & port_rst_n;
+  assign wready  = w_open & port_rst_n;
+  assign bvalid  = b_pending & port_rst_n;
 
   assign aw_take = awvalid & awready;
   assign w_take  = wvalid & wready;
@@ -143,8 +144,8 @@ module sde_regs (
   logic        r_pending_next;
   logic [31:0] read_value;
 
-  assign arready        = ar_open & rst_n;
-  assign rvalid         = r_pending & rst_n;
+  assign arready        = ar_open & port_rst_n;
+  assign rvalid         = r_pending & port_rst_n;
   assign ar_take        = arvalid & arready;
   assign r_pending_next = ar_take | (r_pending & ~rready);
 

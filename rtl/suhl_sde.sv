@@ -56,14 +56,17 @@ module suhl_sde #(
 
   // RESETS AND REGISTER CLOCK
   logic core_rst_n;
+  logic port_rst_n;
   logic reg_clk;
   logic reg_rst_n_sync;
+  logic reg_port_rst_n;
 
   sde_reset_sync u_rst_sync (
-    .clk       (clk),
-    .arst_n    (rst_n),
-    .scan_mode (scan_mode),
-    .rst_n     (core_rst_n)
+    .clk        (clk),
+    .arst_n     (rst_n),
+    .scan_mode  (scan_mode),
+    .rst_n      (core_rst_n),
+    .port_rst_n (port_rst_n)
   );
 
   // The enable comes straight from the pin, so reg_clk rises on the same clk
@@ -76,10 +79,11 @@ module suhl_sde #(
   );
 
   sde_reset_sync u_reg_rst_sync (
-    .clk       (reg_clk),
-    .arst_n    (reg_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n     (reg_rst_n_sync)
+    .clk        (reg_clk),
+    .arst_n     (reg_rst_n),
+    .scan_mode  (scan_mode),
+    .rst_n      (reg_rst_n_sync),
+    .port_rst_n (reg_port_rst_n)
   );
 
   // CONFIGURATION AND STATUS
@@ -264,6 +268,7 @@ module suhl_sde #(
   sde_outfifo u_outfifo (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .port_rst_n    (port_rst_n),
     .out_valid     (out_valid),
     .out_data      (out_data),
     .res_valid     (res_valid),
@@ -288,6 +293,7 @@ module suhl_sde #(
   sde_regs u_regs (
     .clk          (reg_clk),
     .rst_n        (reg_rst_n_sync),
+    .port_rst_n   (reg_port_rst_n),
     .awvalid      (axil_awvalid),
     .awready      (axil_awready),
     .awaddr       (axil_awaddr),
