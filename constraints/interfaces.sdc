@@ -1,0 +1,80 @@
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The fakeram views are typical only, so their delays get twice the margin.
+set srams [get_lib_cells {fakeram_256x128/fakeram_256x128 fakeram_256x64/fakeram_256x64}]
+set_timing_derate -early 0.90 -cell_delay $srams
+set_timing_derate -late 1.10 -cell_delay $srams
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# CLK: PIXEL AND RESULT STREAMS
+set at_clk [at_mean_arrival clk]
+set stream_in  [get_ports {pix_valid pix_data[*] pix_sof pix_eol pix_eof res_ready}]
+set stream_out [get_ports {pix_ready res_valid res_data[*]}]
+set_input_delay {*}$at_clk -max [expr {0.4 * $clk_period}] $stream_in
+set_input_delay {*}$at_clk -min 0 $stream_in
+set_output_delay {*}$at_clk -max [expr {0.4 * $clk_period}] $stream_out
+set_output_delay {*}$at_clk -min 0 $stream_out
+
+# CLK: REGISTER CLOCK ENABLE
+set_input_delay {*}$at_clk -max [expr {0.5 * $clk_period}] [get_ports axil_clk_en]
+set_input_delay {*}$at_clk -min 0 [get_ports axil_clk_en]
+
+# CLK: SCAN PORTS
+set scan_inputs [get_ports {scan_en scan_mode scan_in[*]}]
+set_input_delay {*}$at_clk -max [expr {0.5 * $clk_period}] $scan_inputs
+set_input_delay {*}$at_clk -min 0 $scan_inputs
+set_output_delay {*}$at_clk -max [expr {0.5 * $clk_period}] [get_ports {scan_out[*]}]
+set_output_delay {*}$at_clk -min 0 [get_ports {scan_out[*]}]
+
+# REG_CLK: AXI4-LITE
+set at_reg [at_mean_arrival reg_clk]
+set axi_in [get_ports {axil_awvalid axil_awaddr[*] axil_wvalid axil_wdata[*] axil_wstrb[*]
+                       axil_bready axil_arvalid axil_araddr[*] axil_rready}]
+set axi_out [get_ports {axil_awready axil_wready axil_bvalid axil_bresp[*]
+                        axil_arready axil_rvalid axil_rdata[*] axil_rresp[*]}]
+set_input_delay {*}$at_reg -max [expr {0.5 * $reg_period}] $axi_in
+set_input_delay {*}$at_reg -min 0 $axi_in
+set_output_delay {*}$at_reg -max [expr {0.5 * $reg_period}] $axi_out
+set_output_delay {*}$at_reg -min 0 $axi_out
+
+# TCK: TEST ACCESS PORT
+# The release of trst_n is timed like tms and tdi, because the TAP flops leave
+# their asynchronous reset on the next tck edge.
+set at_tck [at_mean_arrival tck]
+set tap_in [get_ports {tms tdi trst_n}]
+set_input_delay {*}$at_tck -max [expr {0.5 * $tck_period}] $tap_in
+set_input_delay {*}$at_tck -min 0 $tap_in
+
+# tdo is launched on the falling edge and sampled on the next rising one, so
+# the outside takes 5 ns of that 10 ns window.
+set_output_delay {*}$at_tck -max [expr {0.25 * $tck_period}] [get_ports tdo]
+set_output_delay {*}$at_tck -min 0 [get_ports tdo]
+
+# RESETS
+# rst_n and reg_rst_n are asynchronous and enter two-flop synchronisers. Their
+# budgets are those of any input on their clock, and the bound below ignores
+# the clock tree, so it holds however the synchronisers are clocked.
+set_input_delay {*}$at_clk -max [expr {0.5 * $clk_period}] [get_ports rst_n]
+set_input_delay {*}$at_clk -min 0 [get_ports rst_n]
+set_input_delay {*}$at_reg -max [expr {0.5 * $reg_period}] [get_ports reg_rst_n]
+set_input_delay {*}$at_reg -min 0 [get_ports reg_rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+
+# TCK TO CLK
+# The BIST request and checker bit are levels that enter synchronisers on clk.
+set request_sync [get_pins {u_bist.u_req_sync.meta$*/D u_bist.u_checker_sync.meta$*/D}]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks tck] -to $request_sync
+set_false_path -hold -from [get_clocks tck] -to $request_sync
+
+# CLK TO TCK
+# DONE enters a tck synchroniser. The fail and aborted bits reach the TAP's
+# shift register unsynchronised, and DONE qualifies them because they are
+# static while it is set.
+set status_capture [get_pins {u_tap.u_done_sync.meta$*/D u_tap.dr_shift[*]$*/D}]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to $status_capture
+set_false_path -hold -from [get_clocks clk] -to $status_capture
