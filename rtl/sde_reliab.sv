@@ -97,23 +97,26 @@ module sde_reliab (
     sc_12   <= cross_product(sc_low_11, sc_high_11);
   end
 
-  // STAGE 13: N and 201 * rho2
+  // STAGE 13: N and 181 * rho2
   // Both sides of the compare are even, so the test runs on E/2 and
-  // TAU * 201 * rho2. The lowest three bits of 201 * rho2 are those of rho2.
+  // TAU * 181 * rho2. Since 181 is 1 modulo 4, the lowest two bits of
+  // 181 * rho2 are those of rho2 and are not stored. 181 is taken in signed
+  // digits (128 + 64 - 16 + 4 + 1), which synthesizes faster than its binary form.
   logic signed [8:0]  c_13, s_13;
   logic [16:0]        rho2_13;
   logic signed [18:0] n_13;
-  logic [24:3]        target_upper_13;
+  logic [24:2]        target_upper_13;
   logic [24:0]        target;
 
-  assign target = {rho2_12, 7'b0} + {1'b0, rho2_12, 6'b0} + {4'b0, rho2_12, 3'b0} + {7'b0, rho2_12};
+  assign target = {rho2_12, 7'b0} + {1'b0, rho2_12, 6'b0} - {3'b0, rho2_12, 4'b0} + {5'b0, rho2_12, 2'b0}
+                + {7'b0, rho2_12};
 
   always_ff @(posedge clk) begin
     c_13            <= c_12;
     s_13            <= s_12;
     rho2_13         <= rho2_12;
     n_13            <= cs_12 - sc_12;
-    target_upper_13 <= target[24:3];
+    target_upper_13 <= target[24:2];
   end
 
   // STAGE 14: E/2, and the TAU product as a sum and a carry word
@@ -131,7 +134,7 @@ module sde_reliab (
   logic [7:0][32:0] tau_row;
   logic [1:0][32:0] level_1a, level_1b, level_2a, level_2b, level_3, level_4;
 
-  assign target_13 = {target_upper_13, rho2_13[2:0]};
+  assign target_13 = {target_upper_13, rho2_13[1:0]};
 
   always_comb begin
     for (int bit_index = 0; bit_index < 8; bit_index++)
@@ -163,7 +166,7 @@ module sde_reliab (
     bound_carry_14      <= level_4[1][32:5];
   end
 
-  // STAGE 15: strict compare |E/2| * 256 < TAU * 201 * rho2
+  // STAGE 15: strict compare |E/2| * 256 < TAU * 181 * rho2
   logic signed [35:0] scaled_error;
   logic signed [35:0] bound_sum;
   logic signed [35:0] bound_carry;
