@@ -232,7 +232,7 @@ module sde_outfifo (
   // The engine raises fifo_flush with bist_own, and the flush pulse closes the
   // port in that first cycle. bist_own itself is kept off the port, because it
   // fans out to every memory wrapper.
-  assign res_valid = stage_valid[0] & port_rst_n & ~fifo_flush & ~bist_exit;
+  assign res_valid = stage_valid[0] & port_rst_n & ~fifo_flush;
   assign res_data  = stage_data[0];
   assign pop       = res_valid & res_ready;
 
