@@ -354,9 +354,17 @@ The right eye's ``C``, ``S``, ``rho2`` and reliable bit pass through sections of
 nine registers, eight for the 8-pixel offset and one to match the left eye's hop
 per lane, so lane ``k`` sees right column ``x - b - 8k``. The left-eye signals
 advance one register per lane, so each lane sees only its neighbours. The
-divider has 16 stages of one 19-bit subtract and select each. The arctangent and
-magnitude tables are logic. The selector's best-so-far result travels with the
-lanes.
+arctangent and magnitude tables are logic. The selector's best-so-far result
+travels with the lanes.
+
+The divider has one 19-bit subtract and select per stage, so each stage gives
+one quotient bit. It has 10 stages, for ``q[15:6]``, the bits that the tables
+read. The requirements ask for a 16-bit quotient in 16 stages, but the six low
+bits would reach no result: one table step is at most 1.3 angle units, against
+64 units for one LSB of the disparity. Six more stages per lane would only be
+removed again by synthesis as unread logic, so we do not build them. ``Re`` and
+``Im`` are held as 18-bit magnitudes with a sign, because ``|Re|`` and ``|Im|``
+are at most 130,050.
 
 Output FIFO
 ~~~~~~~~~~~
