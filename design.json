@@ -54,7 +54,7 @@
     ],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 40,
+    "seconds": 6,
     "plusargs": [
       "+test=workload",
       "+test=gaps",
