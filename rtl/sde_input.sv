@@ -5,7 +5,8 @@ module sde_input
   input  logic         clk,
   input  logic         rst_n,
   input  logic         clear,
-  input  logic         hold,
+  input  logic         clear_next,
+  input  logic         hold_next,
   input  logic [3:0]   phase,
 
   // PIXEL INPUT
@@ -50,7 +51,7 @@ module sde_input
 
   // WRITE BROADCAST
   output logic         write_valid,
-  output logic [2:0]   write_macro,
+  output logic [7:0]   write_select,     // one bit per macro pair
   output logic [7:0]   write_address,
   output logic [127:0] write_data_left,
   output logic [127:0] write_data_right
@@ -65,14 +66,28 @@ module sde_input
   logic [1:0]  skid_count;
   logic        push;
 
-  assign pix_ready = rst_n && skid_count != 2'd2 && !hold && !clear && (in_frame || cfg_enable);
-  assign push      = pix_valid && pix_ready;
+  logic [1:0]  skid_count_next;
+  logic        in_frame_next;
+  logic        ready;
+
+  assign pix_ready       = rst_n && ready;
+  assign push            = pix_valid && pix_ready;
+  assign skid_count_next = skid_count + 2'(push) - 2'(take);
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear)
       skid_count <= 2'd0;
     else
-      skid_count <= skid_count + 2'(push) - 2'(take);
+      skid_count <= skid_count_next;
+  end
+
+  // The port's ready is a register of its own, worked out from the next state,
+  // to keep the path to the pin short.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      ready <= 1'b0;
+    else
+      ready <= skid_count_next != 2'd2 && !hold_next && !clear_next && (in_frame_next || cfg_enable);
   end
 
   always_ff @(posedge clk) begin
@@ -141,17 +156,28 @@ module sde_input
   assign start_frame   = have && !clear && !in_frame && cfg_enable && head_sof
                          && !desc_valid[!receive_index] && guard_open;
   assign discard       = have && !clear && !in_frame && cfg_enable && !head_sof;
-  assign frame_pixel   = have && !clear && in_frame && guard_open && !(word_full && pending_valid);
+  assign frame_pixel   = have && !clear && in_frame && guard_open && !(word_full && (pending_valid || write_valid));
   assign take          = start_frame || discard || frame_pixel;
   assign store         = start_frame || frame_pixel;
   assign frame_end     = frame_pixel && pixel_last && head_eof;
+  assign in_frame_next = !clear && (start_frame || (in_frame && !frame_end));
+
+  // SHADOW REGISTERS
+  // Settings are copied when the pixel with pix_sof is accepted at the port,
+  // and wait there until that pixel leaves the skid buffer.
+  logic [7:0] sof_width;
+  logic [3:0] sof_base;
+  logic [7:0] sof_tau;
+
+  always_ff @(posedge clk) begin
+    if (push && pix_sof) begin
+      sof_width <= cfg_width < 8'd2 ? 8'd2 : (cfg_width > 8'd240 ? 8'd240 : cfg_width);
+      sof_base  <= cfg_base > 4'd12 ? 4'd12 : cfg_base;
+      sof_tau   <= cfg_tau;
+    end
+  end
 
   // FRAME PROTOCOL
-  logic [7:0] width_clamped;
-  logic [3:0] base_clamped;
-
-  assign width_clamped = cfg_width < 8'd2 ? 8'd2 : (cfg_width > 8'd240 ? 8'd240 : cfg_width);
-  assign base_clamped  = cfg_base > 4'd12 ? 4'd12 : cfg_base;
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
@@ -180,9 +206,9 @@ module sde_input
 
   always_ff @(posedge clk) begin
     if (start_frame) begin
-      desc_width[!receive_index] <= width_clamped;
-      desc_base[!receive_index]  <= base_clamped;
-      desc_tau[!receive_index]   <= cfg_tau;
+      desc_width[!receive_index] <= sof_width;
+      desc_base[!receive_index]  <= sof_base;
+      desc_tau[!receive_index]   <= sof_tau;
     end
     if (frame_end)
       desc_last_row[receive_index] <= pack_row;
@@ -241,8 +267,8 @@ module sde_input
   end
 
   // WRITE ISSUE
-  // The pending word doubles as the write data bus, so it is not reloaded in the
-  // cycle of its issue and stays valid while the macro samples it.
+  // The pending word doubles as the write data bus. It is not reloaded until the
+  // cycle after the write command, in which the macro samples it.
   logic issue;
 
   assign issue = pending_valid && phase == WRITE_PHASE;
@@ -270,7 +296,7 @@ module sde_input
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      write_macro   <= pending_row[2:0];
+      write_select  <= 8'b1 << pending_row[2:0];
       write_address <= row_address(pending_row) + pending_word;
     end
   end

@@ -17,7 +17,7 @@ module sde_lb_pair
 
   // WRITE BROADCAST
   input  logic         write_valid,
-  input  logic [2:0]   write_macro,
+  input  logic         write_select,
   input  logic [7:0]   write_address,
 
   // MACRO PORTS
@@ -69,13 +69,45 @@ module sde_lb_pair
     end
   end
 
+  logic active_a_next;
+  logic active_b_next;
+
+  always_comb begin
+    if (stage.flush) begin
+      active_a_next = 1'b0;
+      active_b_next = 1'b0;
+    end else if (stage.row_start) begin
+      active_a_next = stage.mask[{1'b0, window_index}];
+      active_b_next = window_index == 3'd0 && stage.mask[8];
+    end else begin
+      active_a_next = active_a;
+      active_b_next = active_b;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (!rst_n || stage.flush) begin
+    if (!rst_n) begin
       active_a <= 1'b0;
       active_b <= 1'b0;
-    end else if (stage.row_start) begin
-      active_a <= stage.mask[{1'b0, window_index}];
-      active_b <= window_index == 3'd0 && stage.mask[8];
+    end else begin
+      active_a <= active_a_next;
+      active_b <= active_b_next;
+    end
+  end
+
+  // WORD ENDS
+  // Decoded a cycle ahead from the incoming command, so the enables of the word
+  // registers start at a flop.
+  logic drop_a;
+  logic drop_b;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop_a <= 1'b0;
+      drop_b <= 1'b0;
+    end else begin
+      drop_a <= command_in.slot && command_in.word_end && active_a_next;
+      drop_b <= command_in.slot && command_in.word_end && active_b_next;
     end
   end
 
@@ -114,62 +146,82 @@ module sde_lb_pair
   assign read_a_right = stage.fetch_right && !stage.zero_right && active_a;
   assign read_b_left  = fetch_b_left && !zero_b_left;
   assign read_b_right = fetch_b_right && !zero_b_right;
-  assign write_hit    = write_valid && write_macro == 3'(INDEX);
+  assign write_hit    = write_valid && write_select;
 
   // MACRO PORTS
-  assign left_ce  = write_hit || read_a_left || read_b_left;
-  assign left_we  = write_hit;
-  assign right_ce = write_hit || read_a_right || read_b_right;
-  assign right_we = write_hit;
+  // Requests are registered next to the macro, so every access reaches it one
+  // cycle after its command.
+  logic [7:0] left_address_next;
+  logic [7:0] right_address_next;
 
   always_comb begin
     if (write_hit)
-      left_address = write_address;
+      left_address_next = write_address;
     else if (read_a_left)
-      left_address = start_a + stage.word_left;
+      left_address_next = start_a + stage.word_left;
     else
-      left_address = start_b + word_b_left;
+      left_address_next = start_b + word_b_left;
   end
 
   always_comb begin
     if (write_hit)
-      right_address = write_address;
+      right_address_next = write_address;
     else if (read_a_right)
-      right_address = start_a + stage.word_right;
+      right_address_next = start_a + stage.word_right;
     else
-      right_address = start_b + word_b_right;
+      right_address_next = start_b + word_b_right;
   end
-
-  // READ RETURN
-  // Read data is registered in the wrapper, so a word loads two cycles after its request.
-  logic [1:0] load_a_left;
-  logic [1:0] load_a_right;
-  logic [1:0] load_b_left;
-  logic [1:0] load_b_right;
-  logic [1:0] zero_a_left_pipe;
-  logic [1:0] zero_a_right_pipe;
-  logic [1:0] zero_b_left_pipe;
-  logic [1:0] zero_b_right_pipe;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || stage.flush) begin
-      load_a_left  <= 2'b00;
-      load_a_right <= 2'b00;
-      load_b_left  <= 2'b00;
-      load_b_right <= 2'b00;
+    if (!rst_n) begin
+      left_ce  <= 1'b0;
+      left_we  <= 1'b0;
+      right_ce <= 1'b0;
+      right_we <= 1'b0;
     end else begin
-      load_a_left  <= {load_a_left[0], stage.fetch_left && active_a};
-      load_a_right <= {load_a_right[0], stage.fetch_right && active_a};
-      load_b_left  <= {load_b_left[0], fetch_b_left};
-      load_b_right <= {load_b_right[0], fetch_b_right};
+      left_ce  <= write_hit || read_a_left || read_b_left;
+      left_we  <= write_hit;
+      right_ce <= write_hit || read_a_right || read_b_right;
+      right_we <= write_hit;
     end
   end
 
   always_ff @(posedge clk) begin
-    zero_a_left_pipe  <= {zero_a_left_pipe[0], stage.zero_left};
-    zero_a_right_pipe <= {zero_a_right_pipe[0], stage.zero_right};
-    zero_b_left_pipe  <= {zero_b_left_pipe[0], zero_b_left};
-    zero_b_right_pipe <= {zero_b_right_pipe[0], zero_b_right};
+    left_address  <= left_address_next;
+    right_address <= right_address_next;
+  end
+
+  // READ RETURN
+  // A word loads three cycles after its request: one in the port register and
+  // two in the macro and the wrapper's read register.
+  logic [2:0] load_a_left;
+  logic [2:0] load_a_right;
+  logic [2:0] load_b_left;
+  logic [2:0] load_b_right;
+  logic [2:0] zero_a_left_pipe;
+  logic [2:0] zero_a_right_pipe;
+  logic [2:0] zero_b_left_pipe;
+  logic [2:0] zero_b_right_pipe;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || stage.flush) begin
+      load_a_left  <= 3'b000;
+      load_a_right <= 3'b000;
+      load_b_left  <= 3'b000;
+      load_b_right <= 3'b000;
+    end else begin
+      load_a_left  <= {load_a_left[1:0], stage.fetch_left && active_a};
+      load_a_right <= {load_a_right[1:0], stage.fetch_right && active_a};
+      load_b_left  <= {load_b_left[1:0], fetch_b_left};
+      load_b_right <= {load_b_right[1:0], fetch_b_right};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    zero_a_left_pipe  <= {zero_a_left_pipe[1:0], stage.zero_left};
+    zero_a_right_pipe <= {zero_a_right_pipe[1:0], stage.zero_right};
+    zero_b_left_pipe  <= {zero_b_left_pipe[1:0], zero_b_left};
+    zero_b_right_pipe <= {zero_b_right_pipe[1:0], zero_b_right};
   end
 
   // READERS
@@ -179,70 +231,89 @@ module sde_lb_pair
   logic [7:0] pixel_b_right;
 
   sde_lb_reader u_reader_a_left (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .flush     (stage.flush),
-    .load      (load_a_left[1]),
-    .load_zero (zero_a_left_pipe[1]),
-    .load_data (left_data),
-    .consume   (stage.slot && active_a),
-    .word_end  (stage.word_end),
-    .pixel     (pixel_a_left)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .flush      (stage.flush),
+    .load       (load_a_left[2]),
+    .load_zero  (zero_a_left_pipe[2]),
+    .load_data  (left_data),
+    .slot       (stage.slot),
+    .active     (active_a),
+    .column_low (stage.column_low),
+    .drop       (drop_a),
+    .pixel      (pixel_a_left)
   );
 
   sde_lb_reader u_reader_a_right (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .flush     (stage.flush),
-    .load      (load_a_right[1]),
-    .load_zero (zero_a_right_pipe[1]),
-    .load_data (right_data),
-    .consume   (stage.slot && active_a),
-    .word_end  (stage.word_end),
-    .pixel     (pixel_a_right)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .flush      (stage.flush),
+    .load       (load_a_right[2]),
+    .load_zero  (zero_a_right_pipe[2]),
+    .load_data  (right_data),
+    .slot       (stage.slot),
+    .active     (active_a),
+    .column_low (stage.column_low),
+    .drop       (drop_a),
+    .pixel      (pixel_a_right)
   );
 
   sde_lb_reader u_reader_b_left (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .flush     (stage.flush),
-    .load      (load_b_left[1]),
-    .load_zero (zero_b_left_pipe[1]),
-    .load_data (left_data),
-    .consume   (stage.slot && active_b),
-    .word_end  (stage.word_end),
-    .pixel     (pixel_b_left)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .flush      (stage.flush),
+    .load       (load_b_left[2]),
+    .load_zero  (zero_b_left_pipe[2]),
+    .load_data  (left_data),
+    .slot       (stage.slot),
+    .active     (active_b),
+    .column_low (stage.column_low),
+    .drop       (drop_b),
+    .pixel      (pixel_b_left)
   );
 
   sde_lb_reader u_reader_b_right (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .flush     (stage.flush),
-    .load      (load_b_right[1]),
-    .load_zero (zero_b_right_pipe[1]),
-    .load_data (right_data),
-    .consume   (stage.slot && active_b),
-    .word_end  (stage.word_end),
-    .pixel     (pixel_b_right)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .flush      (stage.flush),
+    .load       (load_b_right[2]),
+    .load_zero  (zero_b_right_pipe[2]),
+    .load_data  (right_data),
+    .slot       (stage.slot),
+    .active     (active_b),
+    .column_low (stage.column_low),
+    .drop       (drop_b),
+    .pixel      (pixel_b_right)
   );
 
-  // VERTICAL-SUM STAGE
-  logic [7:0] add_a_left;
-  logic [7:0] add_a_right;
-  logic [7:0] add_b_left;
-  logic [7:0] add_b_right;
+  // PAIR SUMS
+  // Both roles of an eye are added as the slot passes, so the chain stage after
+  // it adds one operand. The centre row is never in role b.
+  logic       sum_slot;
+  logic [8:0] pair_left;
+  logic [8:0] pair_right;
 
-  assign add_a_left  = active_a ? pixel_a_left : 8'd0;
-  assign add_a_right = active_a ? pixel_a_right : 8'd0;
-  assign add_b_left  = active_b ? pixel_b_left : 8'd0;
-  assign add_b_right = active_b ? pixel_b_right : 8'd0;
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      sum_slot <= 1'b0;
+    else
+      sum_slot <= stage.slot;
+  end
 
   always_ff @(posedge clk) begin
     if (stage.slot) begin
-      column_out.sum_left     <= column_in.sum_left + 12'(add_a_left) + 12'(add_b_left);
-      column_out.sum_right    <= column_in.sum_right + 12'(add_a_right) + 12'(add_b_right);
-      column_out.centre_left  <= centre ? pixel_a_left : column_in.centre_left;
-      column_out.centre_right <= centre ? pixel_a_right : column_in.centre_right;
+      pair_left  <= 9'(pixel_a_left) + 9'(pixel_b_left);
+      pair_right <= 9'(pixel_a_right) + 9'(pixel_b_right);
+    end
+  end
+
+  // VERTICAL-SUM STAGE
+  always_ff @(posedge clk) begin
+    if (sum_slot) begin
+      column_out.sum_left     <= column_in.sum_left + 12'(pair_left);
+      column_out.sum_right    <= column_in.sum_right + 12'(pair_right);
+      column_out.centre_left  <= centre ? pair_left[7:0] : column_in.centre_left;
+      column_out.centre_right <= centre ? pair_right[7:0] : column_in.centre_right;
     end
   end
 

@@ -2,15 +2,17 @@
 package sde_lb_pkg;
 
   // SLOT SCHEDULE
-  // Reads reach pair m two to ten cycles after the decision and writes one cycle
-  // after it, so the write phase sits where no read of any pair can arrive.
+  // Reads reach the macros of pair m three to eleven cycles after the decision
+  // and writes two cycles after it, so the write phase sits where no read of any
+  // pair can arrive.
   localparam logic [3:0] READ_PHASE  = 4'd0;
   localparam logic [3:0] WRITE_PHASE = 4'd13;
 
   // COMMAND CHAIN
   typedef struct packed {
     logic       slot;
-    logic       word_end;       // the slot takes the last pixel of the head words
+    logic [3:0] column_low;     // pixel of the head words that the slot takes
+    logic       word_end;       // column_low is 15, decoded ahead for the word registers
     logic       column_first;   // X = 0
     logic       fetch_left;
     logic       zero_left;      // word outside the row, load zeros without a read

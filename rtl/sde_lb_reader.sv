@@ -1,4 +1,4 @@
-// Two-word read buffer that shifts out one pixel per slot.
+// Two-word read buffer that gives one pixel per slot.
 module sde_lb_reader (
   input  logic         clk,
   input  logic         rst_n,
@@ -6,8 +6,10 @@ module sde_lb_reader (
   input  logic         load,
   input  logic         load_zero,
   input  logic [127:0] load_data,
-  input  logic         consume,
-  input  logic         word_end,
+  input  logic         slot,
+  input  logic         active,
+  input  logic [3:0]   column_low,
+  input  logic         drop,          // the slot takes the last pixel of the head word
   output logic [7:0]   pixel
 );
 
@@ -17,10 +19,6 @@ module sde_lb_reader (
   logic         next_valid;
   logic         head_zero;
   logic         next_zero;
-  logic         drop;
-
-  assign drop  = consume && word_end;
-  assign pixel = head_zero ? 8'd0 : head[7:0];
 
   // VALID FLAGS
   always_ff @(posedge clk) begin
@@ -36,7 +34,9 @@ module sde_lb_reader (
     end
   end
 
-  // HEAD WORD
+  // WORDS
+  // The head word stays in place and the column's low bits pick the pixel, so
+  // a word register changes only once per 16 slots.
   always_ff @(posedge clk) begin
     if (drop && next_valid) begin
       head      <= next;
@@ -44,12 +44,9 @@ module sde_lb_reader (
     end else if (drop || (load && !head_valid)) begin
       head      <= load_data;
       head_zero <= load_zero;
-    end else if (consume) begin
-      head      <= {8'd0, head[127:8]};
     end
   end
 
-  // NEXT WORD
   always_ff @(posedge clk) begin
     if (load && (drop ? next_valid : head_valid)) begin
       next      <= load_data;
@@ -57,10 +54,13 @@ module sde_lb_reader (
     end
   end
 
+  // PIXEL
+  assign pixel = active && !head_zero ? head[8 * column_low +: 8] : 8'd0;
+
   // CHECKS
   always_ff @(posedge clk) begin
     if (rst_n && !flush) begin
-      assert (!consume || head_valid)
+      assert (!(slot && active) || head_valid)
         else $error("%m: slot without a word");
       assert (!load || drop || !next_valid)
         else $error("%m: word loaded into a full buffer");

@@ -61,15 +61,18 @@ module sde_linebuf
 
   // CLEAR AND HOLD
   // An abort or the end of a BIST run resets the row state of every stage.
+  logic clear_next;
   logic clear;
   logic hold;
+
+  assign clear_next = cfg_abort || bist_exit;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       clear <= 1'b0;
       hold  <= 1'b0;
     end else begin
-      clear <= cfg_abort || bist_exit;
+      clear <= clear_next;
       hold  <= bist_hold;
     end
   end
@@ -90,7 +93,7 @@ module sde_linebuf
   logic [6:0]   write_row;
   logic [7:0]   write_words;
   logic         write_valid;
-  logic [2:0]   write_macro;
+  logic [7:0]   write_select;
   logic [7:0]   write_address;
   logic [127:0] write_data_left;
   logic [127:0] write_data_right;
@@ -100,7 +103,8 @@ module sde_linebuf
     .clk              (clk),
     .rst_n            (rst_n),
     .clear            (clear),
-    .hold             (hold),
+    .clear_next       (clear_next),
+    .hold_next        (bist_hold),
     .phase            (phase),
     .pix_valid        (pix_valid),
     .pix_ready        (pix_ready),
@@ -131,7 +135,7 @@ module sde_linebuf
     .write_row        (write_row),
     .write_words      (write_words),
     .write_valid      (write_valid),
-    .write_macro      (write_macro),
+    .write_select     (write_select),
     .write_address    (write_address),
     .write_data_left  (write_data_left),
     .write_data_right (write_data_right)
@@ -209,7 +213,7 @@ module sde_linebuf
       .column_in     (i == 7 ? column_t'('0) : column[(i + 1) % 8]),
       .column_out    (column[i]),
       .write_valid   (write_valid),
-      .write_macro   (write_macro),
+      .write_select  (write_select[i]),
       .write_address (write_address),
       .left_ce       (left_ce),
       .left_we       (left_we),

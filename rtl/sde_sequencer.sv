@@ -101,8 +101,8 @@ module sde_sequencer
 
   logic [1:0] words_left;       // words the left readers hold for the slots
   logic [1:0] words_right;
-  logic [2:0] flight_left;      // fetches on their way to the readers
-  logic [2:0] flight_right;
+  logic [3:0] flight_left;      // fetches on their way to the readers
+  logic [3:0] flight_right;
 
   assign go        = running && !hold && !clear && credit_ok && words_left != 2'd0 && words_right != 2'd0;
   assign word_end  = column[3:0] == 4'hF;
@@ -110,7 +110,9 @@ module sde_sequencer
   assign frame_pop = row_end && row_last;
 
   // FETCH AVAILABILITY
-  // Worked out one cycle ahead of the read phase from registered progress.
+  // Worked out one cycle ahead of the read phase from registered progress. The
+  // next word K may be fetched once it is written, or at once if it lies
+  // outside the row.
   logic              available_left;
   logic              available_right;
   logic              zero_left;
@@ -132,8 +134,10 @@ module sde_sequencer
   assign zero_right_next = right_index < 0 || right_index >= $signed({2'b00, row_width});
 
   always_ff @(posedge clk) begin
-    available_left  <= zero_left_next || newest_done || (newest_open && fetch_left < write_words);
-    available_right <= zero_right_next || newest_done || (newest_open && right_index < $signed({2'b00, write_words}));
+    available_left  <= fetch_left <= row_width
+                       && (zero_left_next || newest_done || (newest_open && fetch_left < write_words));
+    available_right <= fetch_right <= row_width
+                       && (zero_right_next || newest_done || (newest_open && right_index < $signed({2'b00, write_words})));
     zero_left       <= zero_left_next;
     zero_right      <= zero_right_next;
     word_left       <= fetch_left;
@@ -147,22 +151,20 @@ module sde_sequencer
   logic fetch_go_right;
 
   assign fetch_time     = running && settled && !clear && phase == READ_PHASE;
-  assign fetch_go_left  = fetch_time && available_left && words_left < 2'd2 && flight_left == 3'd0
-                          && fetch_left <= row_width;
-  assign fetch_go_right = fetch_time && available_right && words_right < 2'd2 && flight_right == 3'd0
-                          && fetch_right <= row_width;
+  assign fetch_go_left  = fetch_time && available_left && words_left < 2'd2 && flight_left == 4'd0;
+  assign fetch_go_right = fetch_time && available_right && words_right < 2'd2 && flight_right == 4'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
-      flight_left  <= 3'd0;
-      flight_right <= 3'd0;
+      flight_left  <= 4'd0;
+      flight_right <= 4'd0;
       words_left   <= 2'd0;
       words_right  <= 2'd0;
     end else begin
-      flight_left  <= {flight_left[1:0], fetch_go_left};
-      flight_right <= {flight_right[1:0], fetch_go_right};
-      words_left   <= words_left + 2'(flight_left[2]) - 2'(go && word_end);
-      words_right  <= words_right + 2'(flight_right[2]) - 2'(go && word_end);
+      flight_left  <= {flight_left[2:0], fetch_go_left};
+      flight_right <= {flight_right[2:0], fetch_go_right};
+      words_left   <= words_left + 2'(flight_left[3]) - 2'(go && word_end);
+      words_right  <= words_right + 2'(flight_right[3]) - 2'(go && word_end);
     end
   end
 
@@ -231,6 +233,7 @@ module sde_sequencer
   end
 
   always_ff @(posedge clk) begin
+    command.column_low   <= column[3:0];
     command.word_end     <= word_end;
     command.column_first <= column == 13'd0;
     command.zero_left    <= zero_left;
@@ -241,29 +244,27 @@ module sde_sequencer
     command.mask         <= mask_next;
   end
 
-  // CREDITS, BIST AND STATUS
+  // COLUMN STREAM
+  // Pair 0 holds the sums one cycle after its command stage.
+  logic tail_slot;
+  logic tail_first;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credit_take <= 1'b0;
-      busy        <= 1'b0;
+      tail_slot <= 1'b0;
+      col_valid <= 1'b0;
     end else begin
-      credit_take <= go && column[12:4] != 9'd0;
-      busy        <= input_busy || frame_valid || running || chain_busy;
+      tail_slot <= chain_end.slot;
+      col_valid <= tail_slot;
     end
   end
 
-  assign seq_idle = hold;
-
-  // COLUMN STREAM
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      col_valid <= 1'b0;
-    else
-      col_valid <= chain_end.slot;
+    tail_first <= chain_end.column_first;
   end
 
   always_ff @(posedge clk) begin
-    if (chain_end.slot && chain_end.column_first) begin
+    if (tail_slot && tail_first) begin
       col_x         <= 13'd0;
       col_width     <= row_width;
       col_base      <= row_base;
@@ -271,9 +272,22 @@ module sde_sequencer
       col_row_first <= row_first;
       col_row_last  <= row_last;
       col_nrows     <= row_nrows;
-    end else if (chain_end.slot) begin
+    end else if (tail_slot) begin
       col_x <= col_x + 13'd1;
     end
   end
+
+  // CREDITS, BIST AND STATUS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_take <= 1'b0;
+      busy        <= 1'b0;
+    end else begin
+      credit_take <= go && column[12:4] != 9'd0;
+      busy        <= input_busy || frame_valid || running || chain_busy || tail_slot;
+    end
+  end
+
+  assign seq_idle = hold;
 
 endmodule
