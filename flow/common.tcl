@@ -1,0 +1,47 @@
+source flow/settings.tcl
+set_thread_count $threads
+
+proc read_lefs {} {
+  global tech_lef cell_lefs sram_lefs
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $sram_lefs] { read_lef $lef }
+}
+
+proc read_libraries {} {
+  global lib_dir vt_flavours srams
+
+  # Slow corner. The cell libraries come first, because the first one sets
+  # the time unit (ps) and the fakeram views are in ns.
+  foreach vt $vt_flavours {
+    foreach group {INVBUF SIMPLE AO OA} {
+      read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_SS_nldm_2*.lib.gz]
+    }
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
+  }
+  foreach sram $srams { read_liberty $lib_dir/$sram.lib }
+}
+
+proc read_timing {{sdc constraints/flow.sdc}} {
+  global platform
+  read_sdc $sdc
+  source $platform/setRC.tcl
+
+  # Repairs keep every flop a one-drive scan flop and add no latches.
+  set_dont_use {DFF* SDFH*x2_* SDFH*x3_* SDFH*x4_* SDFL* DHL* DLL* ICG* *x1p*_ASAP7*}
+}
+
+# Opens the database that an earlier stage saved, with the flow's constraints
+# unless sdc is empty.
+proc open_stage {stage {sdc constraints/flow.sdc}} {
+  global build min_route_layer max_route_layer
+  read_db $build/$stage.odb
+  read_libraries
+  if {$sdc ne ""} { read_timing $sdc }
+  set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
+}
+
+proc save_stage {stage} {
+  global build
+  write_db $build/$stage.odb
+  write_def $build/$stage.def
+}

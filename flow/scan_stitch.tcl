@@ -1,0 +1,251 @@
+source flow/common.tcl
+open_stage global_place {}
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set core [$block getCoreArea]
+set core_bottom [expr {[$core yMin] / $dbu}]
+set core_top    [expr {[$core yMax] / $dbu}]
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+}
+
+proc port {name} {
+  set bterm [$::block findBTerm $name]
+  if {$bterm eq "NULL"} { set bterm [$::block findBTerm [string map {[ \\[ ] \\]} $name]] }
+  if {$bterm eq "NULL"} { error "no port $name" }
+  return $bterm
+}
+
+# Net on an output pin, made if the pin drives nothing yet.
+proc output_net {iterm name} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Removes the cells that drove a net which nothing reads any more, and the
+# cells before them that were there only for it (port buffers, ties).
+proc remove_dead_drivers {net} {
+  if {[llength [$net getBTerms]] > 0} return
+  set loads 0
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} { lappend drivers [$iterm getInst] } else { incr loads }
+  }
+  if {$loads > 0} return
+  odb::dbNet_destroy $net
+  foreach driver $drivers {
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+    foreach input $inputs { remove_dead_drivers $input }
+  }
+}
+
+proc add_cell {master_name name x y} {
+  set inst [odb::dbInst_create $::block [$::db findMaster $master_name] $name]
+  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# SCAN ELEMENTS
+# {name x y clock_net si_iterm qn_iterm} for every scan flop, and for every
+# asynchronous flop through the multiplexer that the swap put in front of it.
+set elements {}
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {[string match SDFHx1_* $master_name]} {
+    set scan_input [$inst findITerm SI]
+  } elseif {[string match DFFASRHQNx1_* $master_name]} {
+    set scan_input [[$block findInst [$inst getName]_scan_mux] findITerm A1]
+  } else {
+    continue
+  }
+  lassign [centre $inst] x y
+  set clock [[$inst findITerm CLK] getNet]
+  lappend elements [list [$inst getName] $x $y [$clock getName] $scan_input [$inst findITerm QN]]
+}
+set total [llength $elements]
+
+# SLICES
+# Equal counts in x order, so chain lengths differ by one at most.
+set elements [lsort -real -index 1 $elements]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set first [expr {$chain * $total / $scan_chains}]
+  set last  [expr {($chain + 1) * $total / $scan_chains - 1}]
+  set slice($chain) [lrange $elements $first $last]
+}
+
+# Orders one band's share of a slice: by clock net, starting with the clock
+# that the chain arrived on, then in x, alternately left to right.
+proc order_band {members clock ascending} {
+  set groups [dict create]
+  foreach member $members { dict lappend groups [lindex $member 3] $member }
+  set names [lsort [dict keys $groups]]
+  if {[dict exists $groups $clock]} {
+    set names [concat [list $clock] [lsearch -all -inline -not -exact $names $clock]]
+  }
+  set ordered {}
+  foreach name $names {
+    set group [lsort -real -index 1 [dict get $groups $name]]
+    if {!$ascending} { set group [lreverse $group] }
+    lappend ordered {*}$group
+    set ascending [expr {!$ascending}]
+  }
+  return $ordered
+}
+
+# Up the west half of each band from the south edge, then down the east half,
+# so a chain starts and ends near its scan pins.
+proc route_slice {members} {
+  global scan_band core_bottom
+  set bands [dict create]
+  foreach member $members {
+    dict lappend bands [expr {int(([lindex $member 2] - $core_bottom) / $scan_band)}] $member
+  }
+  set west {}
+  set east {}
+  foreach band [lsort -integer [dict keys $bands]] {
+    set row [lsort -real -index 1 [dict get $bands $band]]
+    set half [expr {([llength $row] + 1) / 2}]
+    lappend west [lrange $row 0 [expr {$half - 1}]]
+    lappend east [lrange $row $half end]
+  }
+  set path {}
+  set clock ""
+  set ascending 1
+  foreach band $west {
+    foreach member [order_band $band $clock $ascending] { lappend path $member; set clock [lindex $member 3] }
+    set ascending [expr {!$ascending}]
+  }
+  foreach band [lreverse $east] {
+    foreach member [order_band $band $clock $ascending] { lappend path $member; set clock [lindex $member 3] }
+    set ascending [expr {!$ascending}]
+  }
+  return $path
+}
+
+# Removes hops over the target where reversing a stretch of the path gives
+# two short hops in place of the long one and the one at the stretch's end.
+proc distance {a b} {
+  expr {abs([lindex $a 1] - [lindex $b 1]) + abs([lindex $a 2] - [lindex $b 2])}
+}
+
+proc shorten_hops {path} {
+  global scan_hop_target
+  set count [llength $path]
+  for {set pass 0} {$pass < 3} {incr pass} {
+    for {set i 0} {$i < $count - 1} {incr i} {
+      set a [lindex $path $i]
+      set b [lindex $path [expr {$i + 1}]]
+      if {[distance $a $b] <= $scan_hop_target} continue
+      for {set j 0} {$j < $count - 1} {incr j} {
+        if {$j >= $i - 1 && $j <= $i + 1} continue
+        set c [lindex $path $j]
+        set d [lindex $path [expr {$j + 1}]]
+        if {$j > $i && [distance $a $c] <= $scan_hop_target && [distance $b $d] <= $scan_hop_target} {
+          set path [lreplace $path [expr {$i + 1}] $j {*}[lreverse [lrange $path [expr {$i + 1}] $j]]]
+          break
+        }
+        if {$j < $i && [distance $c $a] <= $scan_hop_target && [distance $d $b] <= $scan_hop_target} {
+          set path [lreplace $path [expr {$j + 1}] $i {*}[lreverse [lrange $path [expr {$j + 1}] $i]]]
+          break
+        }
+      }
+    }
+  }
+  return $path
+}
+
+# A synchroniser's first stage must not drive a scan output, so a chain that
+# would end on one ends on the element before it.
+proc keep_first_stage_inside {path} {
+  set last [lindex $path end]
+  if {[llength $path] > 1 && [regexp {sync\.meta\$} [lindex $last 0]]} {
+    set path [lreplace $path end-1 end $last [lindex $path end-1]]
+  }
+  return $path
+}
+
+# STITCH
+set report [open $build/scan_chains.txt w]
+set latches 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set path [keep_first_stage_inside [shorten_hops [route_slice $slice($chain)]]]
+
+  # Scan pin under the slice
+  set xs [lmap member $path { lindex $member 1 }]
+  set slice_left  [tcl::mathfunc::min {*}$xs]
+  set slice_right [tcl::mathfunc::max {*}$xs]
+  foreach {name share} [list "scan_in\[$chain\]" 0.25 "scan_out\[$chain\]" 0.75] {
+    set box [[lindex [[port $name] getBPins] 0] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    if {$pin_x < $slice_left || $pin_x > $slice_right} {
+      place_pin -pin_name $name -layer $pin_layer_v -force_to_die_boundary \
+        -location [list [expr {$slice_left + $share * ($slice_right - $slice_left)}] 0]
+    }
+  }
+
+  # scan_in to the first element
+  set shift_net [[port "scan_in\[$chain\]"] getNet]
+  if {$shift_net eq "NULL"} {
+    set shift_net [odb::dbNet_create $block "scan_in\[$chain\]"]
+    [port "scan_in\[$chain\]"] connect $shift_net
+  }
+
+  # Elements in order, a lockup latch wherever the clock net changes
+  set clock ""
+  set chain_latches 0
+  set longest 0.0
+  set previous {}
+  foreach member $path {
+    lassign $member name x y member_clock scan_input scan_output
+    if {$clock ne "" && $member_clock ne $clock} {
+      lassign $previous previous_name previous_x previous_y
+      set latch [add_cell $lockup_cell scan_lockup_${chain}_$chain_latches $previous_x $previous_y]
+      [$latch findITerm CLK] connect [$block findNet $clock]
+      [$latch findITerm D] connect $shift_net
+      set shift_net [output_net [$latch findITerm Q] scan_lockup_q_${chain}_$chain_latches]
+      incr chain_latches
+    }
+    if {[$scan_input getNet] ne "NULL"} { $scan_input disconnect }
+    $scan_input connect $shift_net
+    if {$previous ne ""} {
+      set hop [expr {abs($x - [lindex $previous 1]) + abs($y - [lindex $previous 2])}]
+      set longest [expr {max($longest, $hop)}]
+    }
+    set shift_net [output_net $scan_output ${name}_qn]
+    set clock $member_clock
+    set previous $member
+  }
+  incr latches $chain_latches
+
+  # Last element to scan_out, in place of the tie that the RTL gave it
+  set out_port [port "scan_out\[$chain\]"]
+  set tied_net [$out_port getNet]
+  $out_port disconnect
+  $out_port connect $shift_net
+  if {$tied_net ne "NULL"} { remove_dead_drivers $tied_net }
+
+  puts $report [format "chain %2d length %5d latches %3d longest_hop_um %6.2f x %.1f-%.1f" \
+    $chain [llength $path] $chain_latches $longest $slice_left $slice_right]
+  foreach member $path { puts $report "  [lindex $member 0]" }
+}
+close $report
+puts "scan stitch: $total elements in $scan_chains chains, $latches lockup latches"
+
+global_connect
+
+save_stage scan_stitch

@@ -1,0 +1,65 @@
+# PLATFORM
+set platform   $::env(FLOW_HOME)/platforms/asap7
+set tech_lef   $platform/lef/asap7_tech_1x_201209.lef
+set vt_flavours {R L SL}
+set cell_lefs  [lmap vt $vt_flavours { string cat $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
+set srams      {fakeram_256x128 fakeram_256x64}
+set sram_lefs  [lmap sram $srams { string cat $platform/lef/$sram.lef }]
+set lib_dir    $platform/lib/NLDM
+set site       asap7sc7p5t
+set design     suhl_sde
+set build      [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/$design"}]
+set threads    4
+
+# FLOORPLAN
+set start_utilisation 0.62
+set aspect_ratio      4.0      ;# die width over height
+set core_margin       2.16
+set row_height        0.27
+set site_width        0.054
+set macro_grid        0.048    ;# M4 track pitch, on which the macro pins lie
+
+# MACROS
+set lb_pin_channel    10.0     ;# between the pin edges of a line-buffer pair
+set macro_halo        1.08
+set macro_edge_gap    2.16     ;# west end of the line-buffer row, and FIFO to row
+set fifo_edge_gap     8.64     ;# FIFO block from the east core edge
+set back_gap_min      8.0      ;# narrower gaps between pairs are closed up
+
+# PINS
+set pin_layer_h       M4
+set pin_layer_v       M5
+set pin_corner_gap    5.0
+
+# TAPS
+set tap_cell          TAPCELL_ASAP7_75t_R
+set tap_distance      25
+
+# POWER GRID
+set rail_width        0.018
+set m5_width 0.12 ;  set m5_pitch 5.4 ;  set m5_offset 0.300
+set m6_width 0.288;  set m6_pitch 5.4 ;  set m6_offset 0.513
+set m7_width 0.544;  set m7_pitch 10.8;  set m7_offset 2.7
+set bump_pitch        50.0
+set bump_strap_width  1.6
+set m6_m7_cut_pitch   {0.34 0.08}
+set m8_m9_cut_pitch   0.114
+
+# SCAN
+set scan_cell         SDFHx1_ASAP7_75t_R
+set async_flop        DFFASRHQNx1_ASAP7_75t_R
+set scan_mux_cell     AO22x1_ASAP7_75t_R
+set scan_inv_cell     INVx1_ASAP7_75t_R
+set lockup_cell       DLLx1_ASAP7_75t_R
+set scan_chains       16
+set scan_band         5.4      ;# height of the bands a chain snakes through
+set scan_max_hop      40.0
+set scan_hop_target   35.0     ;# leaves room for legalisation
+set scan_balance      0.02
+
+# PLACEMENT
+set place_density     0.70
+set max_fanout        24
+set min_route_layer   M2
+set max_route_layer   M7
+set place_seed        1
