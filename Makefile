@@ -1,0 +1,103 @@
+include tools/tools.mk
+
+TOP         := suhl_sde
+BUILD       ?= build/$(TOP)
+LOGS        := $(BUILD)/logs
+STAMPS      := $(BUILD)/stamps
+DESIGN_JSON ?= design.json
+LANES       ?=
+
+# RTL
+# The file list is design.json's own.
+RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+RTL_INC   := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["inc"]))' $(DESIGN_JSON))
+
+export FLOW_BUILD := $(BUILD)
+
+.PHONY: all synth floorplan place early equiv check-floorplan check-floorplan-fault clean FORCE
+all: place
+
+# HASH STAMPS
+# A stamp holds the hashes of a stage's inputs and settings, and is written
+# only when they change, so a stage runs again only on new content.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); echo "$(2)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# SYNTHESIS
+SYNTH_INPUTS := $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl \
+                constraints/flow.sdc constraints/clocks.sdc constraints/interfaces.sdc
+
+synth: $(BUILD)/synth.v
+
+$(STAMPS)/synth.hash: FORCE
+	$(call stamp,$(SYNTH_INPUTS),LANES=$(LANES) VT=$(SYNTH_VT))
+
+$(BUILD)/synth.v: $(STAMPS)/synth.hash
+	rm -rf $(BUILD)/stages
+	$(call run_synth,$(BUILD))
+
+# LAYOUT STAGES
+# Each stage reads the database of the one before and saves its own.
+FLOW_COMMON := flow/common.tcl flow/settings.tcl constraints/flow.sdc constraints/clocks.sdc \
+               constraints/interfaces.sdc
+FLOORPLAN_STAGES := floorplan macros pins taps pdn
+PLACE_STAGES     := scan_swap global_place scan_stitch detail_place
+STAGES           := $(FLOORPLAN_STAGES) $(PLACE_STAGES)
+
+define flow_stage
+$(STAMPS)/$(1).hash: FORCE $(2)
+	$$(call stamp,flow/$(1).tcl $(FLOW_COMMON) $(2),THREADS=$(THREADS))
+
+$(BUILD)/$(1).odb: $(STAMPS)/$(1).hash
+	$$(call run_stage,$(1),$(LOGS))
+endef
+
+previous_floorplan    := $(BUILD)/synth.v
+previous_macros       := $(BUILD)/floorplan.odb
+previous_pins         := $(BUILD)/macros.odb
+previous_taps         := $(BUILD)/pins.odb
+previous_pdn          := $(BUILD)/taps.odb
+previous_scan_swap    := $(BUILD)/pdn.odb
+previous_global_place := $(BUILD)/scan_swap.odb
+previous_scan_stitch  := $(BUILD)/global_place.odb
+previous_detail_place := $(BUILD)/scan_stitch.odb
+$(foreach stage,$(STAGES),$(eval $(call flow_stage,$(stage),$(previous_$(stage)))))
+
+floorplan: $(BUILD)/pdn.odb
+
+# PLACED DESIGN AND ITS TIMING
+place: $(BUILD)/reports/place_timing.txt
+
+$(STAMPS)/report_place.hash: FORCE $(BUILD)/detail_place.odb
+	$(call stamp,flow/report_place.tcl $(FLOW_COMMON) constraints/func.sdc $(BUILD)/detail_place.odb,)
+
+$(BUILD)/reports/place_timing.txt: $(STAMPS)/report_place.hash
+	$(call run_stage,report_place,$(LOGS))
+	@head -2 $@
+
+# CHECKS
+early: $(BUILD)/detail_place.odb
+	signoff run signoff/$(TOP).toml --early $(BUILD)/detail_place.def --out build/signoff/early
+
+equiv: $(BUILD)/detail_place.odb
+	$(call run_equiv,$(BUILD)/detail_place.v,$(BUILD)/equiv,$(realpath $(BUILD))/stages)
+
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --settings flow/settings.tcl --floorplan $(BUILD)/floorplan.json
+
+check-floorplan: $(BUILD)/detail_place.odb
+	$(CHECK_FLOORPLAN) --def $(BUILD)/detail_place.def
+
+# The checker must fail on a placed DEF with one line-buffer macro turned.
+check-floorplan-fault: $(BUILD)/detail_place.odb
+	sed -f tests/floorplan/rotated_macro.sed $(BUILD)/detail_place.def > $(BUILD)/rotated_macro.def
+	@if $(CHECK_FLOORPLAN) --def $(BUILD)/rotated_macro.def; then \
+	  echo "check_floorplan.py passed a rotated macro"; exit 1; \
+	else \
+	  echo "check_floorplan.py failed on the rotated macro, as it should"; \
+	fi
+
+clean:
+	rm -rf $(BUILD)
