@@ -1,0 +1,126 @@
+include = "signoff/suhl_sde.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/suhl_sde/synth.v"
+def = "build/suhl_sde/detail_place.def"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, the TAP's scan multiplexers, lockup latches and the 16 chains are added after synthesis, and the RTL ties scan_out low and leaves scan_in open"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func", "bist"]
+reason = "asynchronous reset pins, each through a two-flop synchroniser on its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift", "capture"]
+reason = "scan_mode bypasses the reset synchronisers, and the tester holds both pins inactive in the scan modes"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.mbist_ctrl*"]
+reason = "BIST request and checker bit, levels from the TAP into two-flop synchronisers on clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist.bist_done_clk*"]
+reason = "BIST done, a level into a two-flop synchroniser on tck"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bist.bist_aborted*", "u_linebuf.g_row*.bist_fail*", "u_outfifo.g_bank*.bist_fail*"]
+reason = "fail and aborted bits are static while done is set, and the synchronised done selects them into the TAP's shift register"
+
+# POWER
+# Supply bumps on the M9 straps, each rail's 50 um apart, fed over the 16 um
+# of strap under each bump pad.
+[power]
+sources.VDD = [
+  ["M9", 39.66, 4.5], ["M9", 39.66, 12.5], ["M9", 39.66, 20.5],
+  ["M9", 39.66, 54.5], ["M9", 39.66, 62.5], ["M9", 39.66, 70.5],
+  ["M9", 39.66, 104.5], ["M9", 39.66, 112.5], ["M9", 39.66, 120.5],
+  ["M9", 89.66, 4.5], ["M9", 89.66, 12.5], ["M9", 89.66, 20.5],
+  ["M9", 89.66, 54.5], ["M9", 89.66, 62.5], ["M9", 89.66, 70.5],
+  ["M9", 89.66, 104.5], ["M9", 89.66, 112.5], ["M9", 89.66, 120.5],
+  ["M9", 139.66, 4.5], ["M9", 139.66, 12.5], ["M9", 139.66, 20.5],
+  ["M9", 139.66, 54.5], ["M9", 139.66, 62.5], ["M9", 139.66, 70.5],
+  ["M9", 139.66, 104.5], ["M9", 139.66, 112.5], ["M9", 139.66, 120.5],
+  ["M9", 189.66, 4.5], ["M9", 189.66, 12.5], ["M9", 189.66, 20.5],
+  ["M9", 189.66, 54.5], ["M9", 189.66, 62.5], ["M9", 189.66, 70.5],
+  ["M9", 189.66, 104.5], ["M9", 189.66, 112.5], ["M9", 189.66, 120.5],
+  ["M9", 239.66, 4.5], ["M9", 239.66, 12.5], ["M9", 239.66, 20.5],
+  ["M9", 239.66, 54.5], ["M9", 239.66, 62.5], ["M9", 239.66, 70.5],
+  ["M9", 239.66, 104.5], ["M9", 239.66, 112.5], ["M9", 239.66, 120.5],
+  ["M9", 289.66, 4.5], ["M9", 289.66, 12.5], ["M9", 289.66, 20.5],
+  ["M9", 289.66, 54.5], ["M9", 289.66, 62.5], ["M9", 289.66, 70.5],
+  ["M9", 289.66, 104.5], ["M9", 289.66, 112.5], ["M9", 289.66, 120.5],
+  ["M9", 339.66, 4.5], ["M9", 339.66, 12.5], ["M9", 339.66, 20.5],
+  ["M9", 339.66, 54.5], ["M9", 339.66, 62.5], ["M9", 339.66, 70.5],
+  ["M9", 339.66, 104.5], ["M9", 339.66, 112.5], ["M9", 339.66, 120.5],
+  ["M9", 389.66, 4.5], ["M9", 389.66, 12.5], ["M9", 389.66, 20.5],
+  ["M9", 389.66, 54.5], ["M9", 389.66, 62.5], ["M9", 389.66, 70.5],
+  ["M9", 389.66, 104.5], ["M9", 389.66, 112.5], ["M9", 389.66, 120.5],
+  ["M9", 439.66, 4.5], ["M9", 439.66, 12.5], ["M9", 439.66, 20.5],
+  ["M9", 439.66, 54.5], ["M9", 439.66, 62.5], ["M9", 439.66, 70.5],
+  ["M9", 439.66, 104.5], ["M9", 439.66, 112.5], ["M9", 439.66, 120.5],
+  ["M9", 489.66, 4.5], ["M9", 489.66, 12.5], ["M9", 489.66, 20.5],
+  ["M9", 489.66, 54.5], ["M9", 489.66, 62.5], ["M9", 489.66, 70.5],
+  ["M9", 489.66, 104.5], ["M9", 489.66, 112.5], ["M9", 489.66, 120.5],
+]
+sources.VSS = [
+  ["M9", 14.66, 29.5], ["M9", 14.66, 37.5], ["M9", 14.66, 45.5],
+  ["M9", 14.66, 79.5], ["M9", 14.66, 87.5], ["M9", 14.66, 95.5],
+  ["M9", 64.66, 29.5], ["M9", 64.66, 37.5], ["M9", 64.66, 45.5],
+  ["M9", 64.66, 79.5], ["M9", 64.66, 87.5], ["M9", 64.66, 95.5],
+  ["M9", 114.66, 29.5], ["M9", 114.66, 37.5], ["M9", 114.66, 45.5],
+  ["M9", 114.66, 79.5], ["M9", 114.66, 87.5], ["M9", 114.66, 95.5],
+  ["M9", 164.66, 29.5], ["M9", 164.66, 37.5], ["M9", 164.66, 45.5],
+  ["M9", 164.66, 79.5], ["M9", 164.66, 87.5], ["M9", 164.66, 95.5],
+  ["M9", 214.66, 29.5], ["M9", 214.66, 37.5], ["M9", 214.66, 45.5],
+  ["M9", 214.66, 79.5], ["M9", 214.66, 87.5], ["M9", 214.66, 95.5],
+  ["M9", 264.66, 29.5], ["M9", 264.66, 37.5], ["M9", 264.66, 45.5],
+  ["M9", 264.66, 79.5], ["M9", 264.66, 87.5], ["M9", 264.66, 95.5],
+  ["M9", 314.66, 29.5], ["M9", 314.66, 37.5], ["M9", 314.66, 45.5],
+  ["M9", 314.66, 79.5], ["M9", 314.66, 87.5], ["M9", 314.66, 95.5],
+  ["M9", 364.66, 29.5], ["M9", 364.66, 37.5], ["M9", 364.66, 45.5],
+  ["M9", 364.66, 79.5], ["M9", 364.66, 87.5], ["M9", 364.66, 95.5],
+  ["M9", 414.66, 29.5], ["M9", 414.66, 37.5], ["M9", 414.66, 45.5],
+  ["M9", 414.66, 79.5], ["M9", 414.66, 87.5], ["M9", 414.66, 95.5],
+  ["M9", 464.66, 29.5], ["M9", 464.66, 37.5], ["M9", 464.66, 45.5],
+  ["M9", 464.66, 79.5], ["M9", 464.66, 87.5], ["M9", 464.66, 95.5],
+]
