@@ -16,6 +16,7 @@ module sde_outfifo (
   // CREDITS
   input  logic        credit_take,
   output logic        credit_ok,
+  output logic        lanes_busy,        // results taken but not yet arrived
 
   // BIST CONTROL
   input  logic        fifo_flush,
@@ -286,6 +287,7 @@ module sde_outfifo (
     end
   end
 
+  assign lanes_busy    = |in_lanes;
   assign fifo_nonempty = (|pack_valid) | (|stage_valid) | ~memory_empty | ~no_reads;
 
 endmodule

@@ -12,6 +12,7 @@ module sde_status (
   input  logic        st_busy_in,
   input  logic        st_bist,
   input  logic        fifo_nonempty,
+  input  logic        lanes_busy,
 
   // REGISTER FILE
   input  logic [2:0]  status_clear,      // {LOST, ERR_SOF, ERR_EOL}, reg_clk pulse
@@ -43,7 +44,7 @@ module sde_status (
       frames     <= 16'd0;
       clear_seen <= 3'b000;
     end else begin
-      busy       <= st_busy_in | fifo_nonempty;
+      busy       <= st_busy_in | lanes_busy | fifo_nonempty;
       bist       <= st_bist;
       wait_sof   <= st_wait_sof;
       clear_seen <= status_clear;

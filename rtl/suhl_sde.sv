@@ -138,6 +138,7 @@ module suhl_sde #(
   logic [31:0] out_data;
   logic        credit_take;
   logic        credit_ok;
+  logic        lanes_busy;
   logic        fifo_nonempty;
 
   // BIST
@@ -276,6 +277,7 @@ module suhl_sde #(
     .res_data      (res_data),
     .credit_take   (credit_take),
     .credit_ok     (credit_ok),
+    .lanes_busy    (lanes_busy),
     .fifo_flush    (fifo_flush),
     .bist_exit     (bist_exit),
     .fifo_nonempty (fifo_nonempty),
@@ -331,6 +333,7 @@ module suhl_sde #(
     .st_busy_in    (st_busy_in),
     .st_bist       (st_bist),
     .fifo_nonempty (fifo_nonempty),
+    .lanes_busy    (lanes_busy),
     .status_clear  (status_clear),
     .status        (status)
   );
