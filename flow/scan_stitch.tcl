@@ -1,6 +1,10 @@
 source flow/common.tcl
 open_stage global_place {}
 
+# Chains are ordered on legal positions, so their hop lengths hold after the
+# final detailed placement.
+detailed_placement
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -137,34 +141,85 @@ proc route_slice {members} {
   return $path
 }
 
-# Removes hops over the target where reversing a stretch of the path gives
-# two short hops in place of the long one and the one at the stretch's end.
-proc distance {a b} {
-  expr {abs([lindex $a 1] - [lindex $b 1]) + abs([lindex $a 2] - [lindex $b 2])}
+# Cost of a hop: its length, with a steep price past the target and a price
+# for a change of clock, which costs a lockup latch.
+proc hop_cost {a b} {
+  global scan_hop_target scan_clock_change_um
+  set length [expr {abs([lindex $a 1] - [lindex $b 1]) + abs([lindex $a 2] - [lindex $b 2])}]
+  set cost [expr {$length + 10.0 * max(0.0, $length - $scan_hop_target)}]
+  if {[lindex $a 3] ne [lindex $b 3]} { set cost [expr {$cost + $scan_clock_change_um}] }
+  return $cost
 }
 
+# 2-opt over each element's nearest neighbours: two hops are swapped for two
+# cheaper ones by reversing the stretch between them.
 proc shorten_hops {path} {
-  global scan_hop_target
+  global scan_neighbours
   set count [llength $path]
-  for {set pass 0} {$pass < 3} {incr pass} {
-    for {set i 0} {$i < $count - 1} {incr i} {
-      set a [lindex $path $i]
-      set b [lindex $path [expr {$i + 1}]]
-      if {[distance $a $b] <= $scan_hop_target} continue
-      for {set j 0} {$j < $count - 1} {incr j} {
-        if {$j >= $i - 1 && $j <= $i + 1} continue
-        set c [lindex $path $j]
-        set d [lindex $path [expr {$j + 1}]]
-        if {$j > $i && [distance $a $c] <= $scan_hop_target && [distance $b $d] <= $scan_hop_target} {
-          set path [lreplace $path [expr {$i + 1}] $j {*}[lreverse [lrange $path [expr {$i + 1}] $j]]]
-          break
-        }
-        if {$j < $i && [distance $c $a] <= $scan_hop_target && [distance $d $b] <= $scan_hop_target} {
-          set path [lreplace $path [expr {$j + 1}] $i {*}[lreverse [lrange $path [expr {$j + 1}] $i]]]
-          break
+  if {$count < 4} { return $path }
+
+  # Neighbours from a grid of buckets
+  set bucket 10.0
+  array set grid {}
+  for {set i 0} {$i < $count} {incr i} {
+    set member [lindex $path $i]
+    lappend grid([expr {int([lindex $member 1] / $bucket)}],[expr {int([lindex $member 2] / $bucket)}]) $i
+  }
+  for {set i 0} {$i < $count} {incr i} {
+    set member [lindex $path $i]
+    set column [expr {int([lindex $member 1] / $bucket)}]
+    set row [expr {int([lindex $member 2] / $bucket)}]
+    set near {}
+    for {set dx -1} {$dx <= 1} {incr dx} {
+      for {set dy -1} {$dy <= 1} {incr dy} {
+        set key [expr {$column + $dx}],[expr {$row + $dy}]
+        if {![info exists grid($key)]} continue
+        foreach j $grid($key) {
+          if {$j != $i} { lappend near [list [hop_cost $member [lindex $path $j]] [lindex $member 0] [lindex [lindex $path $j] 0]] }
         }
       }
     }
+    set neighbours([lindex $member 0]) [lmap entry [lrange [lsort -real -index 0 $near] 0 [expr {$scan_neighbours - 1}]] { lindex $entry 2 }]
+  }
+
+  for {set pass 0} {$pass < 20} {incr pass} {
+    for {set i 0} {$i < $count} {incr i} { set position([lindex [lindex $path $i] 0]) $i }
+    set improved 0
+    for {set i 0} {$i < $count - 1} {incr i} {
+      set a [lindex $path $i]
+      set b [lindex $path [expr {$i + 1}]]
+      set before [hop_cost $a $b]
+      foreach name $neighbours([lindex $a 0]) {
+        set j $position($name)
+        if {$j > $i + 1} {
+          set c [lindex $path $j]
+          set d [expr {$j + 1 < $count ? [lindex $path [expr {$j + 1}]] : ""}]
+          set old [expr {$before + ($d eq "" ? 0 : [hop_cost $c $d])}]
+          set new [expr {[hop_cost $a $c] + ($d eq "" ? 0 : [hop_cost $b $d])}]
+          set first [expr {$i + 1}]
+          set last $j
+        } elseif {$j < $i} {
+          set c [lindex $path $j]
+          set d [lindex $path [expr {$j + 1}]]
+          if {$j + 1 == $i} continue
+          set old [expr {$before + [hop_cost $c $d]}]
+          set new [expr {[hop_cost $c $a] + [hop_cost $d $b]}]
+          set first [expr {$j + 1}]
+          set last $i
+        } else {
+          continue
+        }
+        if {$new < $old - 1e-6} {
+          set path [lreplace $path $first $last {*}[lreverse [lrange $path $first $last]]]
+          for {set k $first} {$k <= $last} {incr k} { set position([lindex [lindex $path $k] 0]) $k }
+          set a [lindex $path $i]
+          set b [lindex $path [expr {$i + 1}]]
+          set before [hop_cost $a $b]
+          incr improved
+        }
+      }
+    }
+    if {!$improved} break
   }
   return $path
 }

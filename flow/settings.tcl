@@ -54,8 +54,10 @@ set lockup_cell       DLLx1_ASAP7_75t_R
 set scan_chains       16
 set scan_band         5.4      ;# height of the bands a chain snakes through
 set scan_max_hop      40.0
-set scan_hop_target   35.0     ;# leaves room for legalisation
+set scan_hop_target   35.0     ;# leaves room for the final legalisation
 set scan_balance      0.02
+set scan_neighbours   8
+set scan_clock_change_um 20.0   ;# ordering price of a lockup latch
 
 # PLACEMENT
 set place_density     0.70
