@@ -41,7 +41,6 @@ module sde_input
 
   // READ PROGRESS
   input  logic [6:0]   seq_row,
-  input  logic [2:0]   seq_rows_above,
   input  logic [7:0]   seq_fetch_left,
   input  logic [7:0]   seq_fetch_right,
 
@@ -302,14 +301,15 @@ module sde_input
   end
 
   // GUARD
-  // A word of row r lands on word w - 16 of row r - 8. It may be written once
-  // the readers of the current output row are past that word, or row r - 8
-  // has left the window.
+  // A word of row r lands on word w - 16 of row r - 8. Row r + 4 may be written
+  // up to 16 words ahead of the slowest reader of the row being read, and row
+  // r + 5 in its first 16 words, which no row occupies. Rows that have left the
+  // window are paced alike, which keeps every input row as long as an output
+  // row.
   function automatic logic word_free(
     input logic [6:0] target_row,
     input logic [7:0] target_word,
     input logic [6:0] row,
-    input logic [2:0] rows_above,
     input logic [7:0] fetch_left,
     input logic [7:0] fetch_right,
     input logic [7:0] width,
@@ -326,10 +326,8 @@ module sde_input
                  || (older_word < fetch_left && 9'(older_word) + 9'(base) < 9'(fetch_right));
     case (ahead)
       7'd0, 7'd1, 7'd2, 7'd3: word_free = 1'b1;
-      7'd4:                   word_free = rows_above < 3'd4 || older_read;
-      7'd5:                   word_free = rows_above < 3'd3 || target_word < 8'd16;
-      7'd6:                   word_free = rows_above < 3'd2;
-      7'd7:                   word_free = rows_above == 3'd0;
+      7'd4:                   word_free = older_read;
+      7'd5:                   word_free = target_word < 8'd16;
       default:                word_free = 1'b0;
     endcase
   endfunction
@@ -345,11 +343,9 @@ module sde_input
     if (!rst_n || clear)
       guard_open <= 1'b0;
     else if (store && word_full)
-      guard_open <= word_free(next_row, next_word, seq_row, seq_rows_above,
-                              seq_fetch_left, seq_fetch_right, frame_width, frame_base);
+      guard_open <= word_free(next_row, next_word, seq_row, seq_fetch_left, seq_fetch_right, frame_width, frame_base);
     else
-      guard_open <= word_free(pack_row, pack_word, seq_row, seq_rows_above,
-                              seq_fetch_left, seq_fetch_right, frame_width, frame_base);
+      guard_open <= word_free(pack_row, pack_word, seq_row, seq_fetch_left, seq_fetch_right, frame_width, frame_base);
   end
 
 endmodule

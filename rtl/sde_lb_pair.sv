@@ -52,52 +52,85 @@ module sde_lb_pair
   // pair, role b reads row + 4, which shares its macro with row - 4.
   logic [2:0] window_index;
   logic [6:0] older_row;
-  logic [7:0] start_a;
-  logic [7:0] start_b;
-  logic       active_a;
-  logic       active_b;
-  logic       centre;
+  logic       mask_a;
+  logic       mask_b;
 
   assign window_index = 3'(INDEX) + 3'd4 - stage.row[2:0];
   assign older_row    = stage.row - 7'd4 + 7'(window_index);
+  assign mask_a       = stage.mask[{1'b0, window_index}];
+  assign mask_b       = window_index == 3'd0 && stage.mask[8];
+
+  // FETCH ROLES
+  // A row start takes effect at once for the reads of the new row.
+  logic [7:0] start_a;
+  logic [7:0] start_b;
+  logic       fetch_a;
+  logic       fetch_b;
 
   always_ff @(posedge clk) begin
     if (stage.row_start) begin
       start_a <= row_address(older_row);
       start_b <= row_address(older_row + 7'd8);
-      centre  <= window_index == 3'd4;
-    end
-  end
-
-  logic active_a_next;
-  logic active_b_next;
-
-  always_comb begin
-    if (stage.flush) begin
-      active_a_next = 1'b0;
-      active_b_next = 1'b0;
-    end else if (stage.row_start) begin
-      active_a_next = stage.mask[{1'b0, window_index}];
-      active_b_next = window_index == 3'd0 && stage.mask[8];
-    end else begin
-      active_a_next = active_a;
-      active_b_next = active_b;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      active_a <= 1'b0;
-      active_b <= 1'b0;
-    end else begin
-      active_a <= active_a_next;
-      active_b <= active_b_next;
+    if (!rst_n || stage.flush) begin
+      fetch_a <= 1'b0;
+      fetch_b <= 1'b0;
+    end else if (stage.row_start) begin
+      fetch_a <= mask_a;
+      fetch_b <= mask_b;
     end
+  end
+
+  // SLOT ROLES
+  // The slots of the previous row may still pass after a row start, so the
+  // roles for the slots change with the first slot of the new row.
+  logic next_active_a;
+  logic next_active_b;
+  logic next_centre;
+  logic active_a;
+  logic active_b;
+  logic centre;
+  logic slot_active_a;
+  logic slot_active_b;
+  logic slot_centre;
+  logic first_slot;
+
+  assign first_slot    = stage.slot && stage.column_first;
+  assign slot_active_a = first_slot ? next_active_a : active_a;
+  assign slot_active_b = first_slot ? next_active_b : active_b;
+  assign slot_centre   = first_slot ? next_centre : centre;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || stage.flush) begin
+      next_active_a <= 1'b0;
+      next_active_b <= 1'b0;
+      active_a      <= 1'b0;
+      active_b      <= 1'b0;
+    end else begin
+      if (stage.row_start) begin
+        next_active_a <= mask_a;
+        next_active_b <= mask_b;
+      end
+      if (first_slot) begin
+        active_a <= next_active_a;
+        active_b <= next_active_b;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage.row_start)
+      next_centre <= window_index == 3'd4;
+    if (first_slot)
+      centre <= next_centre;
   end
 
   // WORD ENDS
   // Decoded a cycle ahead from the incoming command, so the enables of the word
-  // registers start at a flop.
+  // registers start at a flop. A first slot never ends a word.
   logic drop_a;
   logic drop_b;
 
@@ -106,8 +139,8 @@ module sde_lb_pair
       drop_a <= 1'b0;
       drop_b <= 1'b0;
     end else begin
-      drop_a <= command_in.slot && command_in.word_end && active_a_next;
-      drop_b <= command_in.slot && command_in.word_end && active_b_next;
+      drop_a <= command_in.slot && command_in.word_end && slot_active_a && !stage.flush;
+      drop_b <= command_in.slot && command_in.word_end && slot_active_b && !stage.flush;
     end
   end
 
@@ -130,8 +163,8 @@ module sde_lb_pair
       fetch_b_left  <= 1'b0;
       fetch_b_right <= 1'b0;
     end else begin
-      fetch_b_left  <= stage.fetch_left && active_b;
-      fetch_b_right <= stage.fetch_right && active_b;
+      fetch_b_left  <= stage.fetch_left && fetch_b;
+      fetch_b_right <= stage.fetch_right && fetch_b;
     end
   end
 
@@ -142,8 +175,8 @@ module sde_lb_pair
     word_b_right <= stage.word_right;
   end
 
-  assign read_a_left  = stage.fetch_left && !stage.zero_left && active_a;
-  assign read_a_right = stage.fetch_right && !stage.zero_right && active_a;
+  assign read_a_left  = stage.fetch_left && !stage.zero_left && fetch_a;
+  assign read_a_right = stage.fetch_right && !stage.zero_right && fetch_a;
   assign read_b_left  = fetch_b_left && !zero_b_left;
   assign read_b_right = fetch_b_right && !zero_b_right;
   assign write_hit    = write_valid && write_select;
@@ -210,8 +243,8 @@ module sde_lb_pair
       load_b_left  <= 3'b000;
       load_b_right <= 3'b000;
     end else begin
-      load_a_left  <= {load_a_left[1:0], stage.fetch_left && active_a};
-      load_a_right <= {load_a_right[1:0], stage.fetch_right && active_a};
+      load_a_left  <= {load_a_left[1:0], stage.fetch_left && fetch_a};
+      load_a_right <= {load_a_right[1:0], stage.fetch_right && fetch_a};
       load_b_left  <= {load_b_left[1:0], fetch_b_left};
       load_b_right <= {load_b_right[1:0], fetch_b_right};
     end
@@ -238,7 +271,7 @@ module sde_lb_pair
     .load_zero  (zero_a_left_pipe[2]),
     .load_data  (left_data),
     .slot       (stage.slot),
-    .active     (active_a),
+    .active     (slot_active_a),
     .column_low (stage.column_low),
     .drop       (drop_a),
     .pixel      (pixel_a_left)
@@ -252,7 +285,7 @@ module sde_lb_pair
     .load_zero  (zero_a_right_pipe[2]),
     .load_data  (right_data),
     .slot       (stage.slot),
-    .active     (active_a),
+    .active     (slot_active_a),
     .column_low (stage.column_low),
     .drop       (drop_a),
     .pixel      (pixel_a_right)
@@ -266,7 +299,7 @@ module sde_lb_pair
     .load_zero  (zero_b_left_pipe[2]),
     .load_data  (left_data),
     .slot       (stage.slot),
-    .active     (active_b),
+    .active     (slot_active_b),
     .column_low (stage.column_low),
     .drop       (drop_b),
     .pixel      (pixel_b_left)
@@ -280,16 +313,42 @@ module sde_lb_pair
     .load_zero  (zero_b_right_pipe[2]),
     .load_data  (right_data),
     .slot       (stage.slot),
-    .active     (active_b),
+    .active     (slot_active_b),
     .column_low (stage.column_low),
     .drop       (drop_b),
     .pixel      (pixel_b_right)
   );
 
+  // PIXELS
+  logic       pixel_slot;
+  logic       pixel_centre;
+  logic [7:0] taken_a_left;
+  logic [7:0] taken_a_right;
+  logic [7:0] taken_b_left;
+  logic [7:0] taken_b_right;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      pixel_slot <= 1'b0;
+    else
+      pixel_slot <= stage.slot;
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage.slot) begin
+      taken_a_left  <= pixel_a_left;
+      taken_a_right <= pixel_a_right;
+      taken_b_left  <= pixel_b_left;
+      taken_b_right <= pixel_b_right;
+      pixel_centre  <= slot_centre;
+    end
+  end
+
   // PAIR SUMS
-  // Both roles of an eye are added as the slot passes, so the chain stage after
-  // it adds one operand. The centre row is never in role b.
+  // Both roles of an eye are added before the chain stage, so the chain adds one
+  // operand. The centre row is never in role b.
   logic       sum_slot;
+  logic       sum_centre;
   logic [8:0] pair_left;
   logic [8:0] pair_right;
 
@@ -297,23 +356,26 @@ module sde_lb_pair
     if (!rst_n)
       sum_slot <= 1'b0;
     else
-      sum_slot <= stage.slot;
+      sum_slot <= pixel_slot;
   end
 
   always_ff @(posedge clk) begin
-    if (stage.slot) begin
-      pair_left  <= 9'(pixel_a_left) + 9'(pixel_b_left);
-      pair_right <= 9'(pixel_a_right) + 9'(pixel_b_right);
+    if (pixel_slot) begin
+      pair_left  <= 9'(taken_a_left) + 9'(taken_b_left);
+      pair_right <= 9'(taken_a_right) + 9'(taken_b_right);
+      sum_centre <= pixel_centre;
     end
   end
 
   // VERTICAL-SUM STAGE
+  // Every pair forms the sums of a slot at the same distance from its command
+  // stage, so the chain stays aligned with the commands one pair apart.
   always_ff @(posedge clk) begin
     if (sum_slot) begin
       column_out.sum_left     <= column_in.sum_left + 12'(pair_left);
       column_out.sum_right    <= column_in.sum_right + 12'(pair_right);
-      column_out.centre_left  <= centre ? pair_left[7:0] : column_in.centre_left;
-      column_out.centre_right <= centre ? pair_right[7:0] : column_in.centre_right;
+      column_out.centre_left  <= sum_centre ? pair_left[7:0] : column_in.centre_left;
+      column_out.centre_right <= sum_centre ? pair_right[7:0] : column_in.centre_right;
     end
   end
 

@@ -87,7 +87,6 @@ module sde_linebuf
   logic [6:0]   frame_last_row;
   logic         frame_pop;
   logic [6:0]   seq_row;
-  logic [2:0]   seq_rows_above;
   logic [7:0]   seq_fetch_left;
   logic [7:0]   seq_fetch_right;
   logic [6:0]   write_row;
@@ -129,7 +128,6 @@ module sde_linebuf
     .frame_last_row   (frame_last_row),
     .frame_pop        (frame_pop),
     .seq_row          (seq_row),
-    .seq_rows_above   (seq_rows_above),
     .seq_fetch_left   (seq_fetch_left),
     .seq_fetch_right  (seq_fetch_right),
     .write_row        (write_row),
@@ -169,7 +167,6 @@ module sde_linebuf
     .write_row      (write_row),
     .write_words    (write_words),
     .row            (seq_row),
-    .rows_above     (seq_rows_above),
     .fetch_left     (seq_fetch_left),
     .fetch_right    (seq_fetch_right),
     .credit_ok      (credit_ok),

@@ -23,7 +23,6 @@ module sde_sequencer
 
   // READ PROGRESS
   output logic [6:0]  row,
-  output logic [2:0]  rows_above,
   output logic [7:0]  fetch_left,
   output logic [7:0]  fetch_right,
 
@@ -58,22 +57,23 @@ module sde_sequencer
       phase <= phase + 4'd1;
   end
 
-  // ROW STATE
-  logic        running;
-  logic        settled;        // running for more than one cycle
-  logic [12:0] column;
-  logic [12:0] last_column;
-  logic [2:0]  newest;         // newest window row inside the frame, relative to row
-  logic        row_last;
-  logic [7:0]  row_width;
-  logic [3:0]  row_base;
-  logic [7:0]  row_tau;
-  logic        row_first;
-  logic [3:0]  row_nrows;
+  // FETCH ROW
+  // The fetch side starts row + 1 as soon as every word of the row is fetched,
+  // while the slot side still takes the last columns of the row. The readers
+  // then hold the first words of the next row in time for its first slot.
+  logic       fetching;
+  logic       settled;         // fetching for more than one cycle
+  logic [2:0] rows_above;      // rows of the frame above row, up to 4
+  logic [2:0] newest;          // newest window row inside the frame, relative to row
+  logic       fetch_last;      // row is the last of its frame
+  logic [7:0] fetch_width;
+  logic [3:0] fetch_base;
+  logic       fetch_done;
 
   // ROW START
   // A row starts once the rows through row + 3 are written, or the frame has
   // ended, so its window is known. Its reads then wait word by word.
+  logic       pending;          // a started row that the slot side has not taken
   logic [6:0] written_ahead;
   logic [6:0] rows_below;
   logic       start;
@@ -82,7 +82,7 @@ module sde_sequencer
 
   assign written_ahead = write_row - row;
   assign rows_below    = frame_last_row - row;
-  assign start         = !running && frame_valid && !hold && !clear
+  assign start         = !fetching && !pending && frame_valid && !hold && !clear
                          && (frame_ended || written_ahead inside {[7'd4 : 7'd63]});
   assign newest_next   = frame_ended && rows_below < 7'd4 ? rows_below[2:0] : 3'd4;
 
@@ -95,19 +95,23 @@ module sde_sequencer
   end
 
   // SLOTS
-  logic go;
-  logic word_end;
-  logic row_end;
+  logic        running;
+  logic [12:0] column;
+  logic [12:0] last_column;
+  logic        take;
+  logic        go;
+  logic        word_end;
+  logic        row_end;
 
-  logic [1:0] words_left;       // words the left readers hold for the slots
-  logic [1:0] words_right;
-  logic [3:0] flight_left;      // fetches on their way to the readers
-  logic [3:0] flight_right;
+  logic [1:0]  words_left;       // words the left readers hold for the slots
+  logic [1:0]  words_right;
+  logic [3:0]  flight_left;      // fetches on their way to the readers
+  logic [3:0]  flight_right;
 
-  assign go        = running && !hold && !clear && credit_ok && words_left != 2'd0 && words_right != 2'd0;
-  assign word_end  = column[3:0] == 4'hF;
-  assign row_end   = go && column == last_column;
-  assign frame_pop = row_end && row_last;
+  assign go       = running && !hold && !clear && credit_ok && words_left != 2'd0 && words_right != 2'd0;
+  assign word_end = column[3:0] == 4'hF;
+  assign row_end  = go && column == last_column;
+  assign take     = pending && !clear && (!running || row_end);
 
   // FETCH AVAILABILITY
   // Worked out one cycle ahead of the read phase from registered progress. The
@@ -126,22 +130,23 @@ module sde_sequencer
   logic              zero_left_next;
   logic              zero_right_next;
 
-  assign right_index     = $signed({2'b00, fetch_right}) - $signed({6'd0, row_base});
+  assign right_index     = $signed({2'b00, fetch_right}) - $signed({6'd0, fetch_base});
   assign newest_gap      = write_row - (row + 7'(newest));
   assign newest_done     = newest_gap != 7'd0 && !newest_gap[6];
   assign newest_open     = newest_gap == 7'd0;
-  assign zero_left_next  = fetch_left >= row_width;
-  assign zero_right_next = right_index < 0 || right_index >= $signed({2'b00, row_width});
+  assign zero_left_next  = fetch_left >= fetch_width;
+  assign zero_right_next = right_index < 0 || right_index >= $signed({2'b00, fetch_width});
 
   always_ff @(posedge clk) begin
-    available_left  <= fetch_left <= row_width
+    available_left  <= fetch_left <= fetch_width
                        && (zero_left_next || newest_done || (newest_open && fetch_left < write_words));
-    available_right <= fetch_right <= row_width
+    available_right <= fetch_right <= fetch_width
                        && (zero_right_next || newest_done || (newest_open && right_index < $signed({2'b00, write_words})));
     zero_left       <= zero_left_next;
     zero_right      <= zero_right_next;
     word_left       <= fetch_left;
     word_right      <= right_index[7:0];
+    fetch_done      <= fetch_left > fetch_width && fetch_right > fetch_width;
   end
 
   // FETCHES
@@ -149,10 +154,13 @@ module sde_sequencer
   logic fetch_time;
   logic fetch_go_left;
   logic fetch_go_right;
+  logic fetch_end;
 
-  assign fetch_time     = running && settled && !clear && phase == READ_PHASE;
+  assign fetch_time     = fetching && settled && !clear && phase == READ_PHASE;
   assign fetch_go_left  = fetch_time && available_left && words_left < 2'd2 && flight_left == 4'd0;
   assign fetch_go_right = fetch_time && available_right && words_right < 2'd2 && flight_right == 4'd0;
+  assign fetch_end      = fetching && settled && !clear && fetch_done && !fetch_go_left && !fetch_go_right;
+  assign frame_pop      = fetch_end && fetch_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
@@ -168,33 +176,29 @@ module sde_sequencer
     end
   end
 
-  // ROW CONTROL
+  // FETCH CONTROL
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
-      running     <= 1'b0;
+      fetching    <= 1'b0;
       settled     <= 1'b0;
       row         <= 7'd0;
       rows_above  <= 3'd0;
-      column      <= 13'd0;
       fetch_left  <= 8'd0;
       fetch_right <= 8'd0;
     end else begin
-      settled <= running;
+      settled <= fetching && !fetch_end;
       if (start)
-        running <= 1'b1;
-      if (go)
-        column <= column + 13'd1;
+        fetching <= 1'b1;
       if (fetch_go_left)
         fetch_left <= fetch_left + 8'd1;
       if (fetch_go_right)
         fetch_right <= fetch_right + 8'd1;
-      if (row_end) begin
-        running     <= 1'b0;
+      if (fetch_end) begin
+        fetching    <= 1'b0;
         row         <= row + 7'd1;
-        column      <= 13'd0;
         fetch_left  <= 8'd0;
         fetch_right <= 8'd0;
-        if (row_last)
+        if (fetch_last)
           rows_above <= 3'd0;
         else if (rows_above != 3'd4)
           rows_above <= rows_above + 3'd1;
@@ -204,14 +208,68 @@ module sde_sequencer
 
   always_ff @(posedge clk) begin
     if (start) begin
-      last_column <= {1'b0, frame_width, 4'hF};
       newest      <= newest_next;
-      row_last    <= frame_ended && rows_below == 7'd0;
-      row_width   <= frame_width;
-      row_base    <= frame_base;
-      row_tau     <= frame_tau;
-      row_first   <= rows_above == 3'd0;
-      row_nrows   <= 4'(rows_above) + 4'd1 + 4'(newest_next);
+      fetch_last  <= frame_ended && rows_below == 7'd0;
+      fetch_width <= frame_width;
+      fetch_base  <= frame_base;
+    end
+  end
+
+  // SLOT ROW
+  // A started row waits in the pending registers until the slot side has
+  // taken the last column of the row before it.
+  logic [7:0]  pending_width;
+  logic [3:0]  pending_base;
+  logic [7:0]  pending_tau;
+  logic        pending_first;
+  logic        pending_last;
+  logic [3:0]  pending_nrows;
+  logic [7:0]  row_width;
+  logic [3:0]  row_base;
+  logic [7:0]  row_tau;
+  logic        row_first;
+  logic        row_last;
+  logic [3:0]  row_nrows;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      pending <= 1'b0;
+      running <= 1'b0;
+      column  <= 13'd0;
+    end else begin
+      if (start)
+        pending <= 1'b1;
+      else if (take)
+        pending <= 1'b0;
+      if (take) begin
+        running <= 1'b1;
+        column  <= 13'd0;
+      end else if (row_end) begin
+        running <= 1'b0;
+        column  <= 13'd0;
+      end else if (go) begin
+        column <= column + 13'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      pending_width <= frame_width;
+      pending_base  <= frame_base;
+      pending_tau   <= frame_tau;
+      pending_first <= rows_above == 3'd0;
+      pending_last  <= frame_ended && rows_below == 7'd0;
+      pending_nrows <= 4'(rows_above) + 4'd1 + 4'(newest_next);
+    end
+    if (take) begin
+      last_column <= {1'b0, pending_width, 4'hF};
+      row_width   <= pending_width;
+      row_base    <= pending_base;
+      row_tau     <= pending_tau;
+      row_first   <= pending_first;
+      row_last    <= pending_last;
+      row_nrows   <= pending_nrows;
     end
   end
 
@@ -245,26 +303,26 @@ module sde_sequencer
   end
 
   // COLUMN STREAM
-  // Pair 0 holds the sums one cycle after its command stage.
-  logic tail_slot;
-  logic tail_first;
+  // Pair 0 holds the sums of a slot two cycles after its command stage.
+  logic [1:0] tail_slot;
+  logic [1:0] tail_first;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tail_slot <= 1'b0;
+      tail_slot <= 2'b00;
       col_valid <= 1'b0;
     end else begin
-      tail_slot <= chain_end.slot;
-      col_valid <= tail_slot;
+      tail_slot <= {tail_slot[0], chain_end.slot};
+      col_valid <= tail_slot[1];
     end
   end
 
   always_ff @(posedge clk) begin
-    tail_first <= chain_end.column_first;
+    tail_first <= {tail_first[0], chain_end.column_first};
   end
 
   always_ff @(posedge clk) begin
-    if (tail_slot && tail_first) begin
+    if (tail_slot[1] && tail_first[1]) begin
       col_x         <= 13'd0;
       col_width     <= row_width;
       col_base      <= row_base;
@@ -272,7 +330,7 @@ module sde_sequencer
       col_row_first <= row_first;
       col_row_last  <= row_last;
       col_nrows     <= row_nrows;
-    end else if (tail_slot) begin
+    end else if (tail_slot[1]) begin
       col_x <= col_x + 13'd1;
     end
   end
@@ -284,7 +342,7 @@ module sde_sequencer
       busy        <= 1'b0;
     end else begin
       credit_take <= go && column[12:4] != 9'd0;
-      busy        <= input_busy || frame_valid || running || chain_busy || tail_slot;
+      busy        <= input_busy || frame_valid || fetching || pending || running || chain_busy || tail_slot != 2'b00;
     end
   end
 
