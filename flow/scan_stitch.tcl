@@ -1,16 +1,36 @@
 source flow/common.tcl
 open_stage global_place {}
 
-# Chains are ordered on legal positions, so their hop lengths hold after the
-# final detailed placement.
-detailed_placement
-
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set core [$block getCoreArea]
 set core_bottom [expr {[$core yMin] / $dbu}]
 set core_top    [expr {[$core yMax] / $dbu}]
+
+# SYNCHRONISERS
+# Each synchroniser's first stage goes next to a later stage of its own, which
+# keeps the wire between them short and gives its chain a neighbour of the
+# same clock.
+set first_stages {}
+set later_stages [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^(.*sync\.)(\w+)\$} [$inst getName] -> prefix stage]} continue
+  if {$stage eq "meta"} {
+    lappend first_stages $inst $prefix
+  } else {
+    dict lappend later_stages $prefix $inst
+  }
+}
+foreach {inst prefix} $first_stages {
+  if {![dict exists $later_stages $prefix]} continue
+  lassign [[lindex [dict get $later_stages $prefix] 0] getLocation] x y
+  $inst setLocation [expr {$x - [[$inst getMaster] getWidth]}] $y
+}
+
+# Chains are ordered on legal positions, so their hop lengths hold after the
+# final detailed placement.
+detailed_placement
 
 proc centre {inst} {
   set box [$inst getBBox]
@@ -84,12 +104,25 @@ foreach inst [$block getInsts] {
 set total [llength $elements]
 
 # SLICES
-# Equal counts in x order, so chain lengths differ by one at most.
+# Equal counts in x order, so chain lengths differ by one at most. A
+# synchroniser's first stage joins the slice of its later stages where a
+# slice edge runs between them.
 set elements [lsort -real -index 1 $elements]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set first [expr {$chain * $total / $scan_chains}]
   set last  [expr {($chain + 1) * $total / $scan_chains - 1}]
   set slice($chain) [lrange $elements $first $last]
+  foreach member $slice($chain) { set slice_of([lindex $member 0]) $chain }
+}
+foreach {inst prefix} $first_stages {
+  set name [$inst getName]
+  if {![dict exists $later_stages $prefix]} continue
+  set home $slice_of([[lindex [dict get $later_stages $prefix] 0] getName])
+  set away $slice_of($name)
+  if {$home == $away} continue
+  set index [lsearch -exact -index 0 $slice($away) $name]
+  lappend slice($home) [lindex $slice($away) $index]
+  set slice($away) [lreplace $slice($away) $index $index]
 }
 
 # Orders one band's share of a slice: by clock net, starting with the clock
@@ -147,14 +180,17 @@ proc hop_cost {a b} {
   global scan_hop_target scan_clock_change_um
   set length [expr {abs([lindex $a 1] - [lindex $b 1]) + abs([lindex $a 2] - [lindex $b 2])}]
   set cost [expr {$length + 10.0 * max(0.0, $length - $scan_hop_target)}]
-  if {[lindex $a 3] ne [lindex $b 3]} { set cost [expr {$cost + $scan_clock_change_um}] }
+  if {[lindex $a 3] ne [lindex $b 3]} {
+    set cost [expr {$cost + $scan_clock_change_um}]
+    if {[regexp {sync\.meta\$} [lindex $a 0]]} { set cost [expr {$cost + 1000.0}] }
+  }
   return $cost
 }
 
 # 2-opt over each element's nearest neighbours: two hops are swapped for two
 # cheaper ones by reversing the stretch between them.
 proc shorten_hops {path} {
-  global scan_neighbours
+  global scan_neighbours scan_hop_target
   set count [llength $path]
   if {$count < 4} { return $path }
 
@@ -221,15 +257,60 @@ proc shorten_hops {path} {
     }
     if {!$improved} break
   }
+
+  # Hops still over the target get the same move against every other hop.
+  for {set pass 0} {$pass < 3} {incr pass} {
+    for {set i 0} {$i < $count - 1} {incr i} {
+      set a [lindex $path $i]
+      set b [lindex $path [expr {$i + 1}]]
+      if {[distance $a $b] <= $scan_hop_target} continue
+      set before [hop_cost $a $b]
+      set best 0.0
+      set move {}
+      for {set j 0} {$j < $count - 1} {incr j} {
+        if {$j >= $i - 1 && $j <= $i + 1} continue
+        set c [lindex $path $j]
+        set d [lindex $path [expr {$j + 1}]]
+        if {$j > $i} {
+          set gain [expr {$before + [hop_cost $c $d] - [hop_cost $a $c] - [hop_cost $b $d]}]
+          set stretch [list [expr {$i + 1}] $j]
+        } else {
+          set gain [expr {$before + [hop_cost $c $d] - [hop_cost $c $a] - [hop_cost $d $b]}]
+          set stretch [list [expr {$j + 1}] $i]
+        }
+        if {$gain > $best + 1e-6} {
+          set best $gain
+          set move $stretch
+        }
+      }
+      if {$move ne ""} {
+        lassign $move first last
+        set path [lreplace $path $first $last {*}[lreverse [lrange $path $first $last]]]
+      }
+    }
+  }
   return $path
 }
 
-# A synchroniser's first stage must not drive a scan output, so a chain that
-# would end on one ends on the element before it.
-proc keep_first_stage_inside {path} {
-  set last [lindex $path end]
-  if {[llength $path] > 1 && [regexp {sync\.meta\$} [lindex $last 0]]} {
-    set path [lreplace $path end-1 end $last [lindex $path end-1]]
+proc distance {a b} {
+  expr {abs([lindex $a 1] - [lindex $b 1]) + abs([lindex $a 2] - [lindex $b 2])}
+}
+
+# A synchroniser's first stage may drive nothing but the next scan flop of
+# its own clock: a lockup latch or a scan output after it would be a second
+# reader. Such a stage moves in front of a later stage of its synchroniser,
+# which stands next to it.
+proc keep_first_stages_inside {path} {
+  for {set i 0} {$i < [llength $path]} {incr i} {
+    set member [lindex $path $i]
+    if {![regexp {^(.*sync\.)meta\$} [lindex $member 0] -> prefix]} continue
+    set next [lindex $path [expr {$i + 1}]]
+    if {$next ne "" && [lindex $next 3] eq [lindex $member 3]} continue
+
+    set rest [lreplace $path $i $i]
+    set place [lsearch -glob -index 0 $rest "${prefix}*"]
+    if {$place < 0} { error "no later stage of [lindex $member 0] in its chain" }
+    set path [linsert $rest $place $member]
   }
   return $path
 }
@@ -238,7 +319,7 @@ proc keep_first_stage_inside {path} {
 set report [open $build/scan_chains.txt w]
 set latches 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set path [keep_first_stage_inside [shorten_hops [route_slice $slice($chain)]]]
+  set path [keep_first_stages_inside [shorten_hops [route_slice $slice($chain)]]]
 
   # Scan pin under the slice
   set xs [lmap member $path { lindex $member 1 }]
