@@ -12,6 +12,7 @@ BUFFERS = re.compile(r"^(BUF|HB|INV)")
 STREAM_WEST = re.compile(r"^pix_")
 STREAM_EAST = re.compile(r"^res_")
 SUPPLIES = {"VDD", "VSS"}
+FIRST_STAGE = re.compile(r"sync\.meta\$")
 
 
 # SETTINGS AND VIEWS
@@ -287,6 +288,7 @@ class Checker:
         lengths = []
         worst_hop = (0.0, "")
         missing_latches = []
+        first_stages = []
         for chain in range(chains):
             scan_in, scan_out = f"scan_in[{chain}]", f"scan_out[{chain}]"
             element = scan_load(pin_net.get(scan_in), set())
@@ -318,6 +320,10 @@ class Checker:
                 if previous is not None and clock != previous[1]:
                     missing_latches.append(f"{previous[0]} -> {name}")
                 previous = (name, clock)
+            for index, name in enumerate(path):
+                following = path[index + 1] if index + 1 < len(path) else None
+                if FIRST_STAGE.search(name) and (following is None or masters[following].startswith("DLL")):
+                    first_stages.append(name)
             xs = [self.centre(name)[0] for name in flops]
             for port in (scan_in, scan_out):
                 x = self.design.pins.get(port, (None, None))[1]
@@ -330,6 +336,8 @@ class Checker:
         self.expect(worst_hop[0] <= max_hop, "longest hop", f"{worst_hop[0]:.1f} um ({worst_hop[1]})")
         self.expect(not missing_latches, "lockup latches at clock changes",
                     f"{len(missing_latches)} missing, first {missing_latches[:2]}")
+        self.expect(not first_stages, "synchroniser first stages inside their chains",
+                    f"{len(first_stages)} drive a latch or a scan output, first {first_stages[:2]}")
         total = sum(1 for master in masters.values() if master.startswith("SDFH") or master.startswith("DFFASRHQN"))
         self.expect(sum(lengths) == total, "every scan flop on a chain", f"{sum(lengths)} of {total}")
 
