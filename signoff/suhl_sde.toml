@@ -46,12 +46,6 @@ modes = ["func", "bist"]
 reason = "asynchronous reset pins, each through a two-flop synchroniser on its own clock"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "reg_rst_n"]
-modes = ["shift", "capture"]
-reason = "scan_mode bypasses the reset synchronisers, and the tester holds both pins inactive in the scan modes"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_tap.mbist_ctrl*"]
 reason = "BIST request and checker bit, levels from the TAP into two-flop synchronisers on clk"
