@@ -126,14 +126,15 @@ module sde_regs (
     end else begin
       cfg_abort    <= write_low & (write_index == INDEX_CTRL) & write_data[1];
       status_clear <= write_status ? write_data[10:8] : 3'b000;
-      if (write_low && write_index == INDEX_CTRL)
-        cfg_enable <= write_data[0];
-      if (write_low && write_index == INDEX_WIDTH)
-        cfg_width <= write_data[7:0];
-      if (write_low && write_index == INDEX_BASE)
-        cfg_base <= write_data[3:0];
-      if (write_low && write_index == INDEX_TAU)
-        cfg_tau <= write_data[7:0];
+      if (write_low) begin
+        case (write_index)
+          INDEX_CTRL:  cfg_enable <= write_data[0];
+          INDEX_WIDTH: cfg_width  <= write_data[7:0];
+          INDEX_BASE:  cfg_base   <= write_data[3:0];
+          INDEX_TAU:   cfg_tau    <= write_data[7:0];
+          default:     ;
+        endcase
+      end
     end
   end
 
