@@ -45,3 +45,33 @@ proc save_stage {stage} {
   write_db $build/$stage.odb
   write_def $build/$stage.def
 }
+
+# One line a pin, edge by edge and in order along each edge.
+proc write_pin_order {} {
+  global build
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set die [$block getDieArea]
+  set die_width  [expr {[$die xMax] / $dbu}]
+  set die_height [expr {[$die yMax] / $dbu}]
+  set pins {}
+  foreach bterm [$block getBTerms] {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set gaps [list [list west $x $y] [list east [expr {$die_width - $x}] $y] \
+                   [list south $y $x] [list north [expr {$die_height - $y}] $x]]
+    lassign [lindex [lsort -real -index 1 $gaps] 0] edge distance along
+    lappend pins [list $edge $along [$bterm getName] $x $y]
+  }
+  set order [open $build/pin_order.txt w]
+  foreach edge {west south east north} {
+    set index 0
+    foreach pin [lsort -real -index 1 [lsearch -all -inline -index 0 $pins $edge]] {
+      lassign $pin edge along name x y
+      puts $order [format "%-6s %4d %-18s %9.3f %9.3f" $edge $index $name $x $y]
+      incr index
+    }
+  }
+  close $order
+}

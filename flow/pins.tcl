@@ -35,28 +35,6 @@ set_io_pin_constraint -pin_names $east -region right:*
 set_io_pin_constraint -pin_names $south -region bottom:*
 place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v -corner_avoidance $pin_corner_gap
 
-# PIN ORDER
-# One line a pin, edge by edge and in order along each edge.
-set die_height [expr {[$die yMax] / double($dbu)}]
-set pins {}
-foreach bterm [$block getBTerms] {
-  set box [[lindex [$bterm getBPins] 0] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-  set gaps [list [list west $x $y] [list east [expr {$die_width - $x}] $y] \
-                 [list south $y $x] [list north [expr {$die_height - $y}] $x]]
-  lassign [lindex [lsort -real -index 1 $gaps] 0] edge distance along
-  lappend pins [list $edge $along [$bterm getName] $x $y]
-}
-set order [open $build/pin_order.txt w]
-foreach edge {west south east north} {
-  set index 0
-  foreach pin [lsort -real -index 1 [lsearch -all -inline -index 0 $pins $edge]] {
-    lassign $pin edge along name x y
-    puts $order [format "%-6s %4d %-18s %9.3f %9.3f" $edge $index $name $x $y]
-    incr index
-  }
-}
-close $order
+write_pin_order
 
 save_stage pins

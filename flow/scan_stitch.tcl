@@ -380,6 +380,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   foreach member $path { puts $report "  [lindex $member 0]" }
 }
 close $report
+write_pin_order
 puts "scan stitch: $total elements in $scan_chains chains, $latches lockup latches"
 
 global_connect
