@@ -38,6 +38,33 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, the TAP's scan multiplexers, lockup latches and the 16 chains are added after synthesis, and the RTL ties scan_out low and leaves scan_in open"
 
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock or edge to another"
+
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp", "axil_rresp"]
+reason = "every AXI4-Lite response is OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]",
+         "axil_wstrb[2]", "axil_wstrb[3]",
+         "axil_wdata[11]", "axil_wdata[12]", "axil_wdata[13]", "axil_wdata[14]", "axil_wdata[15]", "axil_wdata[16]", "axil_wdata[17]", "axil_wdata[18]", "axil_wdata[19]", "axil_wdata[20]",
+         "axil_wdata[21]", "axil_wdata[22]", "axil_wdata[23]", "axil_wdata[24]", "axil_wdata[25]", "axil_wdata[26]", "axil_wdata[27]", "axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]"]
+reason = "registers are word aligned and use data bits 10 to 0 at most, so the low address bits, the upper data bits and their strobes are not read"
+
+# FAULTS
+[[fault]]
+name = "rotated_macro"
+build = "sed -i -f tests/floorplan/rotated_macro.sed build/suhl_sde/detail_place.def"
+command = "python3 scripts/check_floorplan.py --settings flow/settings.tcl --floorplan build/suhl_sde/floorplan.json --def build/suhl_sde/detail_place.def"
+says = "macro orientation"
+needs = ["build/suhl_sde/detail_place.def", "build/suhl_sde/floorplan.json"]
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
