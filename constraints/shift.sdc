@@ -26,9 +26,9 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # The fakeram views are typical only, so their delays get twice the margin.
-set srams [get_lib_cells {fakeram_256x128/fakeram_256x128 fakeram_256x64/fakeram_256x64}]
-set_timing_derate -early 0.90 -cell_delay $srams
-set_timing_derate -late 1.10 -cell_delay $srams
+set sram_cells [get_lib_cells {fakeram_256x128/fakeram_256x128 fakeram_256x64/fakeram_256x64}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
