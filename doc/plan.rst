@@ -442,3 +442,23 @@ strip, ordered by placement, with lengths within 2% of the mean and no hop over
 The asynchronous-reset flops of the TAP get a scan multiplexer in front of D.
 In the RTL ``scan_out`` is tied low and ``scan_in`` is unused; both are wired by
 the scan insertion.
+
+Size
+----
+
+``LANES`` was set from the first full-size synthesis and placement of one RTL
+at three lane counts. Placed cells count every instance of the placed DEF but
+taps and the 20 macros.
+
+=====  ================  ============
+LANES  Synthesised cells Placed cells
+=====  ================  ============
+3      73,982            84,280
+4      79,785            90,485
+6      92,024            103,500
+=====  ================  ============
+
+A lane costs about 6,000 synthesised and 6,200 placed cells, and the rest of the
+block about 56,000. Three lanes come nearest to the 85,000 placed instances of
+the requirements, so ``LANES = 3``. With ``BASE`` the lanes cover 0 to 208
+pixels of disparity, and each lane ±4 pixels around its offset of ``b + 8k``.

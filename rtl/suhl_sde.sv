@@ -1,6 +1,6 @@
 // Suhl-SDE phase-based stereo disparity engine, top level.
 module suhl_sde #(
-  parameter int LANES = 6
+  parameter int LANES = 3
 ) (
   // CLOCKS AND RESETS
   input  logic        clk,
