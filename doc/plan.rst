@@ -460,5 +460,6 @@ LANES  Synthesised cells Placed cells
 
 A lane costs about 6,000 synthesised and 6,200 placed cells, and the rest of the
 block about 56,000. Three lanes come nearest to the 85,000 placed instances of
-the requirements, so ``LANES = 3``. With ``BASE`` the lanes cover 0 to 208
-pixels of disparity, and each lane ±4 pixels around its offset of ``b + 8k``.
+the requirements, so ``LANES = 3``. Each lane covers ±4 pixels around its
+offset of ``b + 8k``, so the three lanes cover ``b - 4`` to ``b + 20`` pixels,
+with ``b`` from 0 to 192.
