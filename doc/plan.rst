@@ -167,28 +167,12 @@ The engine's edge detector resets to 1, so a request that is already high when
 Frame protocol
 --------------
 
-A frame is a sequence of rows of ``W`` pixel pairs, where ``W = 16 * WIDTH`` and
-``WIDTH`` is the register value clamped to 2 to 240 words (32 to 3,840 pixels).
-A frame has ``H`` rows, from 1 up. Its first pixel carries ``pix_sof``, the last
-pixel of each row ``pix_eol``, and the last pixel of the frame ``pix_eof`` (with
-``pix_eol``).
-
-* The block counts ``W`` pixels per row itself. ``pix_eol`` on another pixel, or
-  missing on the last one, sets ``ERR_EOL`` and is otherwise ignored.
-* ``pix_eof`` is looked at only on the last pixel of a row, where it ends the
-  frame. On another pixel it sets ``ERR_EOL`` and is ignored.
-* While no frame is open (after any reset, a BIST run, an abort, or the end of
-  the previous frame) the block accepts and discards pixels until one carries
-  ``pix_sof``, and the frame starts with that pixel. Each discarded pixel sets
-  ``ERR_SOF``. With ``ENABLE`` low and no frame open, ``pix_ready`` is low.
-* ``pix_sof`` inside an open frame sets ``ERR_SOF`` and is ignored.
-* At the frame start (the pixel with ``pix_sof``) ``WIDTH``, ``BASE`` and ``TAU``
-  are copied into shadow registers, which serve the whole frame.
-
-For each frame the block gives ``H * W`` results in raster order, one for each
-left pixel. A soft abort (``CTRL.ABORT``) closes the open frame at once. Results
-already issued still leave the block, the frame's remaining results are never
-produced, and the cut frame has no end-of-frame flag.
+A frame is ``H`` rows of ``W = 16 * WIDTH`` pixel pairs, marked by ``pix_sof``,
+``pix_eol`` and ``pix_eof``. The block counts ``W`` pixels per row itself,
+discards pixels until ``pix_sof`` whenever no frame is open, and copies
+``WIDTH``, ``BASE`` and ``TAU`` at the frame start. For each frame it gives
+``H * W`` results in raster order. The rules for each flag, for errors and for
+aborted frames are in the interface notes.
 
 Datapath function
 -----------------
