@@ -135,7 +135,7 @@ AXI ordering
   ``reg_clk`` edge that takes the write. An error at that ``clk`` edge or later
   leaves the bit set.
 * ``reg_rst_n`` returns the registers to their reset values and closes
-  ``awready``, ``wready``, ``bvalid``, ``arready`` and ``rvalid`` two ``reg_clk``
+  ``awready``, ``wready``, ``bvalid``, ``arready`` and ``rvalid`` three ``reg_clk``
   edges after it falls, through the synchronised register reset. The datapath
   keeps its shadow copies, so an open frame is not disturbed.
 
@@ -189,7 +189,7 @@ Reset             Effect
 ================  ============================================================
 ``rst_n``         Resets the datapath, line-buffer and FIFO state, the BIST
                   engine and STATUS. ``pix_ready`` and ``res_valid`` go low
-                  two to three ``clk`` cycles after the fall and rise again in
+                  three to four ``clk`` cycles after the fall and rise again in
                   the first cycle in which the logic is out of reset. Then the
                   block waits for ``pix_sof``.
 ``reg_rst_n``     Resets the registers and the AXI interface (see above). Does

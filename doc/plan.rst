@@ -113,15 +113,17 @@ Clocks, resets and modes
 
 Each domain has its own reset:
 
-* ``rst_n`` passes a two-flop synchroniser on ``clk`` and then resets the
-  datapath, the line-buffer and FIFO state, the BIST engine and the status
-  registers synchronously (ASAP7's scan flops have no asynchronous reset). The
-  same registered reset gates ``pix_ready`` and ``res_valid``, so the ports close
-  two or three cycles after ``rst_n`` falls, on a ``clk`` edge, and open in the
-  first cycle in which the logic behind them is out of reset. Until the
+* ``rst_n`` passes a two-flop synchroniser on ``clk`` and one more register
+  stage, and then resets the datapath, the line-buffer and FIFO state, the BIST
+  engine and the status registers synchronously (ASAP7's scan flops have no
+  asynchronous reset). The third stage is built twice from the settled second
+  stage: one copy resets the logic, the other gates ``pix_ready`` and
+  ``res_valid``. The two always agree, so the ports close three or four cycles
+  after ``rst_n`` falls, on a ``clk`` edge, and open in the first cycle in which
+  the logic behind them is out of reset. Until the
   synchronised reset arrives, the block handles transfers normally. After a
   reset the block discards input pixels until one with ``pix_sof``.
-* ``reg_rst_n`` passes a two-flop synchroniser on ``reg_clk`` and resets the
+* ``reg_rst_n`` passes the same three stages on ``reg_clk`` and resets the
   register file and the AXI interface. Its registered reset gates the AXI ready
   and valid outputs in the same way. A register reset alone does not disturb a
   frame in flight, because the datapath works from shadow copies taken at the
@@ -157,7 +159,7 @@ BIST request, ``tck`` to ``clk``  synchroniser    a level; the engine starts on
                                                   its rising edge
 BIST done, ``clk`` to ``tck``     synchroniser    qualifies the fail bits
 BIST fail and aborted bits        qualified       static while done is set
-``rst_n``, ``reg_rst_n``          reset           two flops each
+``rst_n``, ``reg_rst_n``          reset           two flops and a third stage
 register values to ``clk``        synchronous     ``reg_clk`` is ``clk`` gated
 ================================  ==============  ==============================
 

@@ -4,6 +4,7 @@ module sde_input
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,       // copy of rst_n for the port
   input  logic         clear,
   input  logic         clear_next,
   input  logic         hold_next,
@@ -69,7 +70,7 @@ module sde_input
   logic        in_frame_next;
   logic        ready;
 
-  assign pix_ready       = rst_n && ready;
+  assign pix_ready       = port_rst_n && ready;
   assign push            = pix_valid && pix_ready;
   assign skid_count_next = skid_count + 2'(push) - 2'(take);
 

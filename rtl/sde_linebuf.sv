@@ -4,6 +4,7 @@ module sde_linebuf
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
 
   // PIXEL INPUT
   input  logic         pix_valid,
@@ -101,6 +102,7 @@ module sde_linebuf
   sde_input u_input (
     .clk              (clk),
     .rst_n            (rst_n),
+    .port_rst_n       (port_rst_n),
     .clear            (clear),
     .clear_next       (clear_next),
     .hold_next        (bist_hold),

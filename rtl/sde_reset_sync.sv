@@ -1,4 +1,4 @@
-// Two-flop reset synchroniser with a scan bypass.
+// Reset synchroniser with a scan bypass and a separate copy for the ports.
 module sde_reset_sync (
   input  logic clk,
   input  logic arst_n,
@@ -8,21 +8,25 @@ module sde_reset_sync (
 );
 
   logic meta;
+  logic synced;
   logic held;
   logic port_held;
 
   // Plain flops, because the kit's scan flops have no asynchronous reset.
-  // Assertion and release both take two or three clk edges.
-  // The port copy samples the same first stage, so both outputs move together,
-  // and it keeps the reset tree of the whole domain off the output ports.
+  // Both copies load from the settled second stage, never from the first, so
+  // they always agree and the ports close and open with the logic behind them.
   always_ff @(posedge clk) begin
     meta      <= arst_n;
-    held      <= meta;
-    port_held <= meta;
+    synced    <= meta;
+    held      <= synced;
+    port_held <= synced;
   end
 
   // SCAN BYPASS
-  assign rst_n      = scan_mode ? arst_n : held;
-  assign port_rst_n = scan_mode ? arst_n : port_held;
+  // Written as AND-OR rather than ?:, so that synthesis adds no consensus
+  // term, which would leave a path from arst_n that case analysis on
+  // scan_mode cannot cut.
+  assign rst_n      = (scan_mode & arst_n) | (~scan_mode & held);
+  assign port_rst_n = (scan_mode & arst_n) | (~scan_mode & port_held);
 
 endmodule

@@ -164,6 +164,7 @@ module suhl_sde #(
   sde_linebuf u_linebuf (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .port_rst_n    (port_rst_n),
     .pix_valid     (pix_valid),
     .pix_ready     (pix_ready),
     .pix_data      (pix_data),
