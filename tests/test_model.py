@@ -133,6 +133,25 @@ def test_ties_keep_the_lower_lane():
     assert chosen["reliable"].all()
 
 
+
+def test_phase_shift_does_not_cost_a_correct_lane_the_match():
+    # Left response of magnitude 100; the correct lanes see the same magnitude
+    # turned by +90 and -90 degrees, a wrong lane an unrelated response of 60.
+    # A score built on Re instead of |QL * conj(QR)| picks the wrong lane here.
+    cl, sl = np.array([100, 100, 100]), np.array([0, 0, 0])
+    cr, sr = np.array([0, 0, 60]), np.array([100, -100, 0])
+    rho2l, rho2r = cl * cl + sl * sl, cr * cr + sr * sr
+    lanes = [model.lane(cl[k:k + 1], sl[k:k + 1], rho2l[k:k + 1], np.array([True]), cr[k:k + 1], sr[k:k + 1],
+                        rho2r[k:k + 1], np.array([True]), np.array([True]), np.array([8 * k]))
+             for k in range(3)]
+    scores = [int(lane["score"][0]) for lane in lanes]
+    assert scores[0] == scores[1] == 0
+    assert scores[2] > 0
+    re_scores = [int(rho2l[k] + rho2r[k] - 2 * lanes[k]["re"][0]) for k in range(3)]
+    assert re_scores[2] < re_scores[0]
+    assert model.select(lanes)["index"].tolist() == [0]
+
+
 # FILTERS
 def test_sinusoid_of_wavelength_eight_is_reliable():
     columns = np.arange(WIDTH)
