@@ -15,6 +15,16 @@ repair_design
 
 # LEGALISATION
 detailed_placement
+
+# TIMING REPAIR
+# Setup repair on the legal placement, as before a clock tree. Registers are
+# never copied, so equivalence and the RTL check still pair them one to one.
+# While a few ends miss by far, the repair still closes those within reach.
+set_opt_config -copy_registers off -keep_reset_gates 1 -close_reachable 1 \
+  -area_per_period $area_per_period
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
 check_placement -verbose
 
 save_stage detail_place

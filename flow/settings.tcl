@@ -65,3 +65,7 @@ set max_fanout        24
 set min_route_layer   M2
 set max_route_layer   M7
 set place_seed        1
+
+# TIMING REPAIR
+set setup_margin      0
+set area_per_period   10       ;# the core is 62% full, so speed is worth more area
