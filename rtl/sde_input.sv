@@ -53,8 +53,8 @@ module sde_input
   output logic         write_valid,
   output logic [7:0]   write_select,     // one bit per macro pair
   output logic [7:0]   write_address,
-  output logic [127:0] write_data_left,
-  output logic [127:0] write_data_right
+  output logic [1:0][127:0] write_data_left,   // one copy per half of the strip
+  output logic [1:0][127:0] write_data_right
 );
 
   logic in_frame;
@@ -136,7 +136,6 @@ module sde_input
   logic [6:0] pack_row;
   logic [7:0] pack_word;
   logic [3:0] pack_pixel;
-  logic [7:0] receive_width;
   logic       word_full;
   logic       word_last;
   logic       pixel_last;
@@ -148,9 +147,7 @@ module sde_input
   logic       store;
   logic       frame_end;
 
-  assign receive_width = desc_width[receive_index];
   assign word_full     = pack_pixel == 4'hF;
-  assign word_last     = pack_word == receive_width - 8'd1;
   assign pixel_last    = word_full && word_last;
 
   assign start_frame   = have && !clear && !in_frame && cfg_enable && head_sof
@@ -232,6 +229,8 @@ module sde_input
   // PACKING
   logic [119:0] pack_left;
   logic [119:0] pack_right;
+  logic [127:0] pending_left;
+  logic [127:0] pending_right;
   logic [6:0]   pending_row;
   logic [7:0]   pending_word;
   logic         pending_last;
@@ -252,14 +251,24 @@ module sde_input
     end
   end
 
+  // The last word of a row is flagged as its predecessor is stored, so the
+  // compare against the width stays out of the acceptance logic. A frame
+  // starts on word 0 and is at least two words wide.
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear || start_frame)
+      word_last <= 1'b0;
+    else if (store && word_full)
+      word_last <= !word_last && pack_word + 8'd2 == desc_width[receive_index];
+  end
+
   always_ff @(posedge clk) begin
     if (store) begin
       pack_left  <= {head_left, pack_left[119:8]};
       pack_right <= {head_right, pack_right[119:8]};
     end
     if (store && word_full) begin
-      write_data_left  <= {head_left, pack_left};
-      write_data_right <= {head_right, pack_right};
+      pending_left     <= {head_left, pack_left};
+      pending_right    <= {head_right, pack_right};
       pending_row      <= pack_row;
       pending_word     <= pack_word;
       pending_last     <= word_last;
@@ -267,8 +276,7 @@ module sde_input
   end
 
   // WRITE ISSUE
-  // The pending word doubles as the write data bus. It is not reloaded until the
-  // cycle after the write command, in which the macro samples it.
+  // The pending word is not reloaded until the cycle after the write command.
   logic issue;
 
   assign issue = pending_valid && phase == WRITE_PHASE;
@@ -301,30 +309,60 @@ module sde_input
     end
   end
 
+  // WRITE DATA COPIES
+  // Each half of the strip gets its own copy of the word, placed near its four
+  // pairs, to keep the 128-bit bus off the long wire into the macros. A copy
+  // loads with the write command and holds until the next one, well past the
+  // macro's write one cycle after the port registers.
+  always_ff @(posedge clk) begin
+    if (write_valid) begin
+      write_data_left  <= {2{pending_left}};
+      write_data_right <= {2{pending_right}};
+    end
+  end
+
   // GUARD
   // A word of row r lands on word w - 16 of row r - 8. Row r + 4 may be written
   // up to 16 words ahead of the slowest reader of the row being read, and row
   // r + 5 in its first 16 words, which no row occupies. Rows that have left the
   // window are paced alike, which keeps every input row as long as an output
   // row.
+  //
+  // The readers' progress is taken a cycle late. Reader words only grow within
+  // a row and every word is free again once the readers move to the next row,
+  // so an older view can only close the guard early, never open it.
+  logic [6:0] reader_row;
+  logic [7:0] reader_words;     // words of the row that both readers have fetched
+  logic [7:0] reader_width;
+  logic [7:0] right_words;
+
+  assign right_words = seq_fetch_right > 8'(frame_base) ? seq_fetch_right - 8'(frame_base) : 8'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      reader_row   <= 7'd0;
+      reader_words <= 8'd0;
+    end else begin
+      reader_row   <= seq_row;
+      reader_words <= seq_fetch_left < right_words ? seq_fetch_left : right_words;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    reader_width <= frame_width;
+  end
+
   function automatic logic word_free(
     input logic [6:0] target_row,
-    input logic [7:0] target_word,
-    input logic [6:0] row,
-    input logic [7:0] fetch_left,
-    input logic [7:0] fetch_right,
-    input logic [7:0] width,
-    input logic [3:0] base
+    input logic [7:0] target_word
   );
     logic [6:0] ahead;
     logic [7:0] older_word;
     logic       older_read;
 
-    ahead      = target_row - row;
+    ahead      = target_row - reader_row;
     older_word = target_word - 8'd16;
-    older_read = target_word < 8'd16
-                 || older_word >= width
-                 || (older_word < fetch_left && 9'(older_word) + 9'(base) < 9'(fetch_right));
+    older_read = target_word < 8'd16 || older_word >= reader_width || older_word < reader_words;
     case (ahead)
       7'd0, 7'd1, 7'd2, 7'd3: word_free = 1'b1;
       7'd4:                   word_free = older_read;
@@ -336,17 +374,19 @@ module sde_input
   // Look one word ahead, so the registered result is ready when the word changes.
   logic [6:0] next_row;
   logic [7:0] next_word;
+  logic       free_now;
+  logic       free_next;
 
   assign next_row  = word_last ? pack_row + 7'd1 : pack_row;
   assign next_word = word_last ? 8'd0 : pack_word + 8'd1;
+  assign free_now  = word_free(pack_row, pack_word);
+  assign free_next = word_free(next_row, next_word);
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear)
       guard_open <= 1'b0;
-    else if (store && word_full)
-      guard_open <= word_free(next_row, next_word, seq_row, seq_fetch_left, seq_fetch_right, frame_width, frame_base);
     else
-      guard_open <= word_free(pack_row, pack_word, seq_row, seq_fetch_left, seq_fetch_right, frame_width, frame_base);
+      guard_open <= store && word_full ? free_next : free_now;
   end
 
 endmodule

@@ -49,26 +49,42 @@ module sde_lb_pair
 
   // ROWS OF THIS PAIR
   // Role a reads the window row between row - 4 and row + 3 that lies in this
-  // pair, role b reads row + 4, which shares its macro with row - 4.
+  // pair, role b reads row + 4, which shares its macro with row - 4. The roles
+  // are decoded in the cycle after the row start and loaded in the next,
+  // because the first fetch of a row trails its start by at least two cycles.
   logic [2:0] window_index;
+  logic       row_load;
   logic [6:0] older_row;
   logic       mask_a;
   logic       mask_b;
+  logic       row_centre;
 
   assign window_index = 3'(INDEX) + 3'd4 - stage.row[2:0];
-  assign older_row    = stage.row - 7'd4 + 7'(window_index);
-  assign mask_a       = stage.mask[{1'b0, window_index}];
-  assign mask_b       = window_index == 3'd0 && stage.mask[8];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || stage.flush)
+      row_load <= 1'b0;
+    else
+      row_load <= stage.row_start;
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage.row_start) begin
+      older_row  <= stage.row - 7'd4 + 7'(window_index);
+      mask_a     <= stage.mask[{1'b0, window_index}];
+      mask_b     <= window_index == 3'd0 && stage.mask[8];
+      row_centre <= window_index == 3'd4;
+    end
+  end
 
   // FETCH ROLES
-  // A row start takes effect at once for the reads of the new row.
   logic [7:0] start_a;
   logic [7:0] start_b;
   logic       fetch_a;
   logic       fetch_b;
 
   always_ff @(posedge clk) begin
-    if (stage.row_start) begin
+    if (row_load) begin
       start_a <= row_address(older_row);
       start_b <= row_address(older_row + 7'd8);
     end
@@ -78,7 +94,7 @@ module sde_lb_pair
     if (!rst_n || stage.flush) begin
       fetch_a <= 1'b0;
       fetch_b <= 1'b0;
-    end else if (stage.row_start) begin
+    end else if (row_load) begin
       fetch_a <= mask_a;
       fetch_b <= mask_b;
     end
@@ -110,7 +126,7 @@ module sde_lb_pair
       active_a      <= 1'b0;
       active_b      <= 1'b0;
     end else begin
-      if (stage.row_start) begin
+      if (row_load) begin
         next_active_a <= mask_a;
         next_active_b <= mask_b;
       end
@@ -122,8 +138,8 @@ module sde_lb_pair
   end
 
   always_ff @(posedge clk) begin
-    if (stage.row_start)
-      next_centre <= window_index == 3'd4;
+    if (row_load)
+      next_centre <= row_centre;
     if (first_slot)
       centre <= next_centre;
   end
@@ -258,10 +274,17 @@ module sde_lb_pair
   end
 
   // READERS
-  logic [7:0] pixel_a_left;
-  logic [7:0] pixel_a_right;
-  logic [7:0] pixel_b_left;
-  logic [7:0] pixel_b_right;
+  // The pixel select is decoded to one-hot a cycle ahead, so the wide
+  // multiplexers of the four readers start at a flop.
+  logic [15:0] pick;
+  logic [7:0]  pixel_a_left;
+  logic [7:0]  pixel_a_right;
+  logic [7:0]  pixel_b_left;
+  logic [7:0]  pixel_b_right;
+
+  always_ff @(posedge clk) begin
+    pick <= 16'd1 << command_in.column_low;
+  end
 
   sde_lb_reader u_reader_a_left (
     .clk        (clk),
@@ -272,7 +295,7 @@ module sde_lb_pair
     .load_data  (left_data),
     .slot       (stage.slot),
     .active     (slot_active_a),
-    .column_low (stage.column_low),
+    .pick       (pick),
     .drop       (drop_a),
     .pixel      (pixel_a_left)
   );
@@ -286,7 +309,7 @@ module sde_lb_pair
     .load_data  (right_data),
     .slot       (stage.slot),
     .active     (slot_active_a),
-    .column_low (stage.column_low),
+    .pick       (pick),
     .drop       (drop_a),
     .pixel      (pixel_a_right)
   );
@@ -300,7 +323,7 @@ module sde_lb_pair
     .load_data  (left_data),
     .slot       (stage.slot),
     .active     (slot_active_b),
-    .column_low (stage.column_low),
+    .pick       (pick),
     .drop       (drop_b),
     .pixel      (pixel_b_left)
   );
@@ -314,7 +337,7 @@ module sde_lb_pair
     .load_data  (right_data),
     .slot       (stage.slot),
     .active     (slot_active_b),
-    .column_low (stage.column_low),
+    .pick       (pick),
     .drop       (drop_b),
     .pixel      (pixel_b_right)
   );
@@ -367,15 +390,39 @@ module sde_lb_pair
     end
   end
 
-  // VERTICAL-SUM STAGE
+  // VERTICAL-SUM STAGES
   // Every pair forms the sums of a slot at the same distance from its command
-  // stage, so the chain stays aligned with the commands one pair apart.
+  // stage, so the chain stays aligned with the commands one pair apart. The
+  // low six bits are added first and their carry goes to the high half in the
+  // next cycle, so each chain stage has a 6-bit carry path.
+  logic       high_slot;
+  logic       carry_left;
+  logic       carry_right;
+  logic [2:0] high_pair_left;
+  logic [2:0] high_pair_right;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      high_slot <= 1'b0;
+    else
+      high_slot <= sum_slot;
+  end
+
   always_ff @(posedge clk) begin
     if (sum_slot) begin
-      column_out.sum_left     <= column_in.sum_left + 12'(pair_left);
-      column_out.sum_right    <= column_in.sum_right + 12'(pair_right);
-      column_out.centre_left  <= sum_centre ? pair_left[7:0] : column_in.centre_left;
-      column_out.centre_right <= sum_centre ? pair_right[7:0] : column_in.centre_right;
+      {carry_left, column_out.low_left}   <= 7'(column_in.low_left) + 7'(pair_left[5:0]);
+      {carry_right, column_out.low_right} <= 7'(column_in.low_right) + 7'(pair_right[5:0]);
+      high_pair_left                      <= pair_left[8:6];
+      high_pair_right                     <= pair_right[8:6];
+      column_out.centre_left              <= sum_centre ? pair_left[7:0] : column_in.centre_left;
+      column_out.centre_right             <= sum_centre ? pair_right[7:0] : column_in.centre_right;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (high_slot) begin
+      column_out.high_left  <= column_in.high_left + 6'(high_pair_left) + 6'(carry_left);
+      column_out.high_right <= column_in.high_right + 6'(high_pair_right) + 6'(carry_right);
     end
   end
 

@@ -27,11 +27,15 @@ package sde_lb_pkg;
   } command_t;
 
   // VERTICAL SUMS
+  // Each 12-bit sum is added in two halves, and the high halves trail the rest
+  // of the column by one cycle.
   typedef struct packed {
-    logic [11:0] sum_left;
-    logic [11:0] sum_right;
-    logic [7:0]  centre_left;
-    logic [7:0]  centre_right;
+    logic [5:0] high_left;
+    logic [5:0] high_right;
+    logic [5:0] low_left;
+    logic [5:0] low_right;
+    logic [7:0] centre_left;
+    logic [7:0] centre_right;
   } column_t;
 
   // ROW PLACEMENT

@@ -8,7 +8,7 @@ module sde_lb_reader (
   input  logic [127:0] load_data,
   input  logic         slot,
   input  logic         active,
-  input  logic [3:0]   column_low,
+  input  logic [15:0]  pick,          // one-hot pixel of the head word
   input  logic         drop,          // the slot takes the last pixel of the head word
   output logic [7:0]   pixel
 );
@@ -55,7 +55,15 @@ module sde_lb_reader (
   end
 
   // PIXEL
-  assign pixel = active && !head_zero ? head[8 * column_low +: 8] : 8'd0;
+  logic [7:0] picked;
+
+  always_comb begin
+    picked = 8'd0;
+    for (int k = 0; k < 16; k++)
+      picked = picked | (head[8 * k +: 8] & {8{pick[k]}});
+  end
+
+  assign pixel = active && !head_zero ? picked : 8'd0;
 
   // CHECKS
   always_ff @(posedge clk) begin

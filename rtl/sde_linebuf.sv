@@ -95,8 +95,8 @@ module sde_linebuf
   logic         write_valid;
   logic [7:0]   write_select;
   logic [7:0]   write_address;
-  logic [127:0] write_data_left;
-  logic [127:0] write_data_right;
+  logic [1:0][127:0] write_data_left;
+  logic [1:0][127:0] write_data_right;
   logic         input_busy;
 
   sde_input u_input (
@@ -179,6 +179,7 @@ module sde_linebuf
     .busy           (st_busy_in),
     .command        (command),
     .chain_end      (chain[0]),
+    .chain_column   (column[0]),
     .col_valid      (col_valid),
     .col_x          (col_x),
     .col_width      (col_width),
@@ -186,7 +187,11 @@ module sde_linebuf
     .col_tau        (col_tau),
     .col_row_first  (col_row_first),
     .col_row_last   (col_row_last),
-    .col_nrows      (col_nrows)
+    .col_nrows      (col_nrows),
+    .col_sum_l      (col_sum_l),
+    .col_pix_l      (col_pix_l),
+    .col_sum_r      (col_sum_r),
+    .col_pix_r      (col_pix_r)
   );
 
   // MACRO PAIRS
@@ -229,7 +234,7 @@ module sde_linebuf
       .ce           (left_ce),
       .we           (left_we),
       .addr         (left_address),
-      .wdata        (write_data_left),
+      .wdata        (write_data_left[i / 4]),
       .rdata        (left_data),
       .bist_own     (bist_own),
       .bist_ce      (bist_ce),
@@ -246,7 +251,7 @@ module sde_linebuf
       .ce           (right_ce),
       .we           (right_we),
       .addr         (right_address),
-      .wdata        (write_data_right),
+      .wdata        (write_data_right[i / 4]),
       .rdata        (right_data),
       .bist_own     (bist_own),
       .bist_ce      (bist_ce),
@@ -258,11 +263,5 @@ module sde_linebuf
       .bist_fail    (bist_fail[8 + i])
     );
   end
-
-  // COLUMN SUMS
-  assign col_sum_l = column[0].sum_left;
-  assign col_pix_l = column[0].centre_left;
-  assign col_sum_r = column[0].sum_right;
-  assign col_pix_r = column[0].centre_right;
 
 endmodule

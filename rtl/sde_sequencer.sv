@@ -37,6 +37,7 @@ module sde_sequencer
   // COMMAND CHAIN
   output command_t    command,
   input  command_t    chain_end,
+  input  column_t     chain_column,
 
   // COLUMN STREAM
   output logic        col_valid,
@@ -46,7 +47,11 @@ module sde_sequencer
   output logic [7:0]  col_tau,
   output logic        col_row_first,
   output logic        col_row_last,
-  output logic [3:0]  col_nrows
+  output logic [3:0]  col_nrows,
+  output logic [11:0] col_sum_l,
+  output logic [7:0]  col_pix_l,
+  output logic [11:0] col_sum_r,
+  output logic [7:0]  col_pix_r
 );
 
   // SLOT PHASE
@@ -64,7 +69,7 @@ module sde_sequencer
   logic       fetching;
   logic       settled;         // fetching for more than one cycle
   logic [2:0] rows_above;      // rows of the frame above row, up to 4
-  logic [2:0] newest;          // newest window row inside the frame, relative to row
+  logic [6:0] newest_row;      // newest window row inside the frame
   logic       fetch_last;      // row is the last of its frame
   logic [7:0] fetch_width;
   logic [3:0] fetch_base;
@@ -123,15 +128,14 @@ module sde_sequencer
   logic              zero_right;
   logic [7:0]        word_left;
   logic [7:0]        word_right;
-  logic signed [9:0] right_index;
+  logic signed [9:0] right_index;       // fetch_right - BASE, counted alongside
   logic [6:0]        newest_gap;
   logic              newest_done;
   logic              newest_open;
   logic              zero_left_next;
   logic              zero_right_next;
 
-  assign right_index     = $signed({2'b00, fetch_right}) - $signed({6'd0, fetch_base});
-  assign newest_gap      = write_row - (row + 7'(newest));
+  assign newest_gap      = write_row - newest_row;
   assign newest_done     = newest_gap != 7'd0 && !newest_gap[6];
   assign newest_open     = newest_gap == 7'd0;
   assign zero_left_next  = fetch_left >= fetch_width;
@@ -185,6 +189,7 @@ module sde_sequencer
       rows_above  <= 3'd0;
       fetch_left  <= 8'd0;
       fetch_right <= 8'd0;
+      right_index <= 10'sd0;
     end else begin
       settled <= fetching && !fetch_end;
       if (start)
@@ -193,6 +198,10 @@ module sde_sequencer
         fetch_left <= fetch_left + 8'd1;
       if (fetch_go_right)
         fetch_right <= fetch_right + 8'd1;
+      if (start)
+        right_index <= -$signed({6'd0, frame_base});
+      else if (fetch_go_right)
+        right_index <= right_index + 10'sd1;
       if (fetch_end) begin
         fetching    <= 1'b0;
         row         <= row + 7'd1;
@@ -208,7 +217,7 @@ module sde_sequencer
 
   always_ff @(posedge clk) begin
     if (start) begin
-      newest      <= newest_next;
+      newest_row  <= row + 7'(newest_next);
       fetch_last  <= frame_ended && rows_below == 7'd0;
       fetch_width <= frame_width;
       fetch_base  <= frame_base;
@@ -303,26 +312,42 @@ module sde_sequencer
   end
 
   // COLUMN STREAM
-  // Pair 0 holds the sums of a slot two cycles after its command stage.
-  logic [1:0] tail_slot;
-  logic [1:0] tail_first;
+  // Pair 0 holds the low halves of a slot's sums two cycles after its command
+  // stage and the high halves one cycle later. The low halves and the centre
+  // pixels wait one cycle here to meet them.
+  logic [2:0] tail_slot;
+  logic [2:0] tail_first;
+  logic [5:0] low_left;
+  logic [5:0] low_right;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tail_slot <= 2'b00;
+      tail_slot <= 3'b000;
       col_valid <= 1'b0;
     end else begin
-      tail_slot <= {tail_slot[0], chain_end.slot};
-      col_valid <= tail_slot[1];
+      tail_slot <= {tail_slot[1:0], chain_end.slot};
+      col_valid <= tail_slot[2];
     end
   end
 
   always_ff @(posedge clk) begin
-    tail_first <= {tail_first[0], chain_end.column_first};
+    tail_first <= {tail_first[1:0], chain_end.column_first};
   end
 
   always_ff @(posedge clk) begin
-    if (tail_slot[1] && tail_first[1]) begin
+    if (tail_slot[2]) begin
+      low_left  <= chain_column.low_left;
+      low_right <= chain_column.low_right;
+      col_pix_l <= chain_column.centre_left;
+      col_pix_r <= chain_column.centre_right;
+    end
+  end
+
+  assign col_sum_l = {chain_column.high_left, low_left};
+  assign col_sum_r = {chain_column.high_right, low_right};
+
+  always_ff @(posedge clk) begin
+    if (tail_slot[2] && tail_first[2]) begin
       col_x         <= 13'd0;
       col_width     <= row_width;
       col_base      <= row_base;
@@ -330,7 +355,7 @@ module sde_sequencer
       col_row_first <= row_first;
       col_row_last  <= row_last;
       col_nrows     <= row_nrows;
-    end else if (tail_slot[1]) begin
+    end else if (tail_slot[2]) begin
       col_x <= col_x + 13'd1;
     end
   end
@@ -342,7 +367,7 @@ module sde_sequencer
       busy        <= 1'b0;
     end else begin
       credit_take <= go && column[12:4] != 9'd0;
-      busy        <= input_busy || frame_valid || fetching || pending || running || chain_busy || tail_slot != 2'b00;
+      busy        <= input_busy || frame_valid || fetching || pending || running || chain_busy || tail_slot != 3'b000;
     end
   end
 
