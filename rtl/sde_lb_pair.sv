@@ -146,17 +146,29 @@ module sde_lb_pair
 
   // WORD ENDS
   // Decoded a cycle ahead from the incoming command, so the enables of the word
-  // registers start at a flop. A first slot never ends a word.
-  logic drop_a;
-  logic drop_b;
+  // registers start at a flop. A first slot never ends a word. Each reader has
+  // its own copy, because every copy loads 256 word bits.
+  logic drop_a_next;
+  logic drop_b_next;
+  logic drop_a_left;
+  logic drop_a_right;
+  logic drop_b_left;
+  logic drop_b_right;
+
+  assign drop_a_next = command_in.slot && command_in.word_end && slot_active_a && !stage.flush;
+  assign drop_b_next = command_in.slot && command_in.word_end && slot_active_b && !stage.flush;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      drop_a <= 1'b0;
-      drop_b <= 1'b0;
+      drop_a_left  <= 1'b0;
+      drop_a_right <= 1'b0;
+      drop_b_left  <= 1'b0;
+      drop_b_right <= 1'b0;
     end else begin
-      drop_a <= command_in.slot && command_in.word_end && slot_active_a && !stage.flush;
-      drop_b <= command_in.slot && command_in.word_end && slot_active_b && !stage.flush;
+      drop_a_left  <= drop_a_next;
+      drop_a_right <= drop_a_next;
+      drop_b_left  <= drop_b_next;
+      drop_b_right <= drop_b_next;
     end
   end
 
@@ -296,7 +308,7 @@ module sde_lb_pair
     .slot       (stage.slot),
     .active     (slot_active_a),
     .pick       (pick),
-    .drop       (drop_a),
+    .drop       (drop_a_left),
     .pixel      (pixel_a_left)
   );
 
@@ -310,7 +322,7 @@ module sde_lb_pair
     .slot       (stage.slot),
     .active     (slot_active_a),
     .pick       (pick),
-    .drop       (drop_a),
+    .drop       (drop_a_right),
     .pixel      (pixel_a_right)
   );
 
@@ -324,7 +336,7 @@ module sde_lb_pair
     .slot       (stage.slot),
     .active     (slot_active_b),
     .pick       (pick),
-    .drop       (drop_b),
+    .drop       (drop_b_left),
     .pixel      (pixel_b_left)
   );
 
@@ -338,7 +350,7 @@ module sde_lb_pair
     .slot       (stage.slot),
     .active     (slot_active_b),
     .pick       (pick),
-    .drop       (drop_b),
+    .drop       (drop_b_right),
     .pixel      (pixel_b_right)
   );
 
