@@ -13,13 +13,13 @@ module sde_eye (
   input  logic [7:0]        pixel,
 
   // LATER STAGES OF THE SLOT
-  input  logic [3:0]        nrows,           // stage 2
+  input  logic [3:0]        nrows,           // stage 1
   input  logic              diff_valid,      // stage 5
   input  logic              diff_row_start,  // stage 5
-  input  logic              filter_valid,    // stage 9
-  input  logic [7:0]        tau,             // stage 13
+  input  logic              filter_valid,    // stage 10
+  input  logic [7:0]        tau,             // stage 15
 
-  // RESULT COLUMN, STAGE 15
+  // RESULT COLUMN, STAGE 18
   output logic signed [8:0] c,
   output logic signed [8:0] s,
   output logic [16:0]       rho2,

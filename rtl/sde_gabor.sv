@@ -5,8 +5,8 @@ module sde_gabor (
   input  logic              row_start,       // stage 5, slot X = 0
   input  logic signed [8:0] diff,            // from stage 5
   input  logic              filter_inside,   // stage 5
-  output logic signed [8:0] c_out,           // from stage 9, C of column p - 15
-  output logic signed [8:0] s_out            // from stage 9, S
+  output logic signed [8:0] c_out,           // stage 10, C of column p - 15
+  output logic signed [8:0] s_out            // stage 10, S
 );
 
   // DIFFERENCE LINE
@@ -108,18 +108,19 @@ module sde_gabor (
     inside_8                <= inside_7;
   end
 
-  // STAGE 9: filter sums plus 128
-  logic signed [17:0] even_sum_9, odd_sum_9;
+  // STAGE 9: pair sums
+  logic signed [17:0] even_near_9, even_far_9, odd_near_9, odd_far_9;
   logic               inside_9;
 
   always_ff @(posedge clk) begin
-    even_sum_9 <= 18'(even_43_8) + (18'(even_half_8) <<< 1) + 18'(even_far_8) + 18'(even_tail_8);
-    odd_sum_9  <= 18'($signed({odd_43_upper_8, even_43_8[0]})) + (18'(odd_half_8) <<< 1)
-                + (18'($signed({odd_middle_half_upper_8, even_half_8[0]})) <<< 1) + 18'(odd_far_8);
-    inside_9   <= inside_8;
+    even_near_9 <= 18'(even_43_8) + (18'(even_half_8) <<< 1);
+    even_far_9  <= 18'(even_far_8) + 18'(even_tail_8);
+    odd_near_9  <= 18'($signed({odd_43_upper_8, even_43_8[0]})) + (18'(odd_half_8) <<< 1);
+    odd_far_9   <= (18'($signed({odd_middle_half_upper_8, even_half_8[0]})) <<< 1) + 18'(odd_far_8);
+    inside_9    <= inside_8;
   end
 
-  // SCALE, SATURATE, MASK
+  // STAGE 10: filter sums plus 128, scaled, saturated and masked
   function automatic logic signed [8:0] saturate(input logic signed [17:0] rounded);
     logic signed [9:0] scaled;
     scaled = rounded[17:8];
@@ -131,7 +132,9 @@ module sde_gabor (
       return scaled[8:0];
   endfunction
 
-  assign c_out = inside_9 ? saturate(even_sum_9) : 9'sd0;
-  assign s_out = inside_9 ? saturate(odd_sum_9) : 9'sd0;
+  always_ff @(posedge clk) begin
+    c_out <= inside_9 ? saturate(even_near_9 + even_far_9) : 9'sd0;
+    s_out <= inside_9 ? saturate(odd_near_9 + odd_far_9) : 9'sd0;
+  end
 
 endmodule

@@ -9,7 +9,7 @@ module sde_mean (
   input  logic [7:0]        width,           // stage 1, words
   input  logic [11:0]       column_sum,      // stage 1
   input  logic [7:0]        pixel,           // stage 1
-  input  logic [3:0]        nrows,           // stage 2
+  input  logic [3:0]        nrows,           // stage 1
   output logic signed [8:0] diff,            // from stage 5, column p - 4
   output logic              filter_inside    // stage 5, column p - 15 lies in the row
 );
@@ -81,12 +81,14 @@ module sde_mean (
 
   // STAGE 2
   logic [7:0] centre_2;
+  logic [3:0] rows_2;
   logic [3:0] count_2;
   logic       centre_inside_2;
   logic       filter_inside_2;
 
   always_ff @(posedge clk) begin
     centre_2        <= pixel_line[3];
+    rows_2          <= nrows;
     count_2         <= column_count;
     centre_inside_2 <= centre_inside;
     filter_inside_2 <= filter_inside_now;
@@ -100,7 +102,7 @@ module sde_mean (
   logic        filter_inside_3;
 
   always_ff @(posedge clk) begin
-    reciprocal_3    <= RECIPROCAL[{nrows, count_2}];
+    reciprocal_3    <= RECIPROCAL[{rows_2, count_2}];
     sum_3           <= window_sum;
     centre_3        <= centre_2;
     centre_inside_3 <= centre_inside_2;
