@@ -1,4 +1,4 @@
-// Pipelined restoring divider, one quotient bit per stage.
+// Pipelined non-restoring divider, one quotient bit per stage.
 module sde_divider #(
   parameter int WIDTH    = 17,  // numerator and divisor
   parameter int STEPS    = 10,
@@ -14,24 +14,33 @@ module sde_divider #(
   output logic [SIDE-1:0]  side_out
 );
 
+  // The remainder is not restored. A step adds the divisor back when the last
+  // remainder was negative, which gives the same quotient bits. The choice
+  // comes from the previous quotient bit, a register, so no select follows the
+  // adder.
   for (genvar i = 0; i < STEPS; i++) begin : g_step
-    logic [WIDTH-1:0] rest_in;
-    logic [WIDTH-1:0] den_in;
-    logic [SIDE-1:0]  side;
-    logic [i:0]       bits;
-    logic [WIDTH+1:0] trial;
+    logic signed [WIDTH:0]   rest_in;
+    logic [WIDTH-1:0]        den_in;
+    logic                    subtract;
+    logic [SIDE-1:0]         side;
+    logic [i:0]              bits;
+    logic [WIDTH+1:0]        operand;
+    logic [WIDTH+1:0]        trial;
 
     // STEP INPUTS
     if (i == 0) begin : g_first
-      assign rest_in = num;
-      assign den_in  = den;
+      assign rest_in  = $signed({1'b0, num});
+      assign den_in   = den;
+      assign subtract = 1'b1;
     end else begin : g_next
-      assign rest_in = g_step[i-1].g_rest.rest;
-      assign den_in  = g_step[i-1].g_divisor.divisor;
+      assign rest_in  = g_step[i-1].g_rest.rest;
+      assign den_in   = g_step[i-1].g_divisor.divisor;
+      assign subtract = g_step[i-1].bits[0];
     end
 
-    // TRIAL SUBTRACT
-    assign trial = {1'b0, rest_in, 1'b0} - {2'b00, den_in};
+    // TRIAL
+    assign operand = {2'b00, den_in} ^ {(WIDTH + 2){subtract}};
+    assign trial   = {rest_in, 1'b0} + operand + (WIDTH + 2)'(subtract);
 
     // QUOTIENT BITS
     if (i == 0) begin : g_bits_first
@@ -55,11 +64,12 @@ module sde_divider #(
       end
     end
 
+    // The remainder stays within -den .. den, so WIDTH+1 bits hold it.
     if (i < STEPS - 1) begin : g_rest
-      logic [WIDTH-1:0] rest;
+      logic signed [WIDTH:0] rest;
 
       always_ff @(posedge clk) begin
-        rest <= trial[WIDTH+1] ? {rest_in[WIDTH-2:0], 1'b0} : trial[WIDTH-1:0];
+        rest <= trial[WIDTH:0];
       end
     end
   end

@@ -133,37 +133,45 @@ module sde_lane (
   );
 
   // TABLE LOOKUP
-  logic [10:0] atan_value;
-  logic [8:0]  mag_value;
+  // Each table registers its index, looks up a segment base and an offset, and
+  // adds them in a third stage. The divisor and the side fields wait alongside.
   logic [10:0] angle;
   logic [8:0]  mag;
+  logic [16:0] mag_den_15;
+  logic [16:0] mag_den_16;
   logic [16:0] mag_den;
   logic [21:0] side_15;
+  logic [21:0] side_16;
+  logic [21:0] side_17;
 
   sde_atan_rom u_atan_rom (
+    .clk   (clk),
     .index (quotient),
-    .value (atan_value)
+    .value (angle)
   );
 
   sde_mag_rom u_mag_rom (
+    .clk   (clk),
     .index (quotient),
-    .value (mag_value)
+    .value (mag)
   );
 
   // Both products zero forces den to 1 for the divider, but M must be 0 there.
   always_ff @(posedge clk) begin
-    angle   <= atan_value;
-    mag     <= mag_value;
-    mag_den <= quotient_side[0] ? '0 : quotient_den;
-    side_15 <= quotient_side[22:1];
+    mag_den_15 <= quotient_side[0] ? '0 : quotient_den;
+    side_15    <= quotient_side[22:1];
+    mag_den_16 <= mag_den_15;
+    side_16    <= side_15;
+    mag_den    <= mag_den_16;
+    side_17    <= side_16;
   end
 
   // QUADRANT AND MAGNITUDE PRODUCTS
-  logic [17:0]        sum_15;
-  logic               reliable_15;
-  logic               swap_15;
-  logic               real_neg_15;
-  logic               imag_neg_15;
+  logic [17:0]        sum_17;
+  logic               reliable_17;
+  logic               swap_17;
+  logic               real_neg_17;
+  logic               imag_neg_17;
   logic               angle_negate;
   logic signed [13:0] angle_offset;
   logic signed [13:0] angle_rounded;
@@ -171,17 +179,17 @@ module sde_lane (
   logic [21:0]        mag_low_full;
   logic [16:0]        mag_low;
   logic signed [18:0] margin;
-  logic [17:0]        sum_16;
-  logic               reliable_16;
-  logic signed [7:0]  residual_16;
+  logic [17:0]        sum_18;
+  logic               reliable_18;
+  logic signed [7:0]  residual_18;
 
-  assign {sum_15, reliable_15, swap_15, real_neg_15, imag_neg_15} = side_15;
+  assign {sum_17, reliable_17, swap_17, real_neg_17, imag_neg_17} = side_17;
 
   // The quadrant restore and the rounding constant 32 fold into one offset and one add.
-  assign angle_negate = swap_15 ^ real_neg_15 ^ imag_neg_15;
+  assign angle_negate = swap_17 ^ real_neg_17 ^ imag_neg_17;
 
   always_comb begin
-    case ({swap_15, real_neg_15, imag_neg_15})
+    case ({swap_17, real_neg_17, imag_neg_17})
       3'b000:  angle_offset = 14'sd32;
       3'b001:  angle_offset = 14'sd32;
       3'b010:  angle_offset = 14'sd4128;
@@ -200,41 +208,41 @@ module sde_lane (
   always_ff @(posedge clk) begin
     mag_high    <= mag_den * mag[8:5];
     mag_low     <= mag_low_full[21:5];
-    margin      <= $signed({1'b0, sum_15}) - $signed({1'b0, mag_den, 1'b0});
-    sum_16      <= sum_15;
-    reliable_16 <= reliable_15;
-    residual_16 <= angle_rounded[13:6];
+    margin      <= $signed({1'b0, sum_17}) - $signed({1'b0, mag_den, 1'b0});
+    sum_18      <= sum_17;
+    reliable_18 <= reliable_17;
+    residual_18 <= angle_rounded[13:6];
   end
 
   // MAGNITUDE SUM
   logic [21:0]        mag_product;
   logic [15:0]        mag_scaled;
-  logic signed [18:0] margin_17;
-  logic [17:0]        sum_17;
-  logic               reliable_17;
-  logic signed [7:0]  residual_17;
+  logic signed [18:0] margin_19;
+  logic [17:0]        sum_19;
+  logic               reliable_19;
+  logic signed [7:0]  residual_19;
 
   // The low five bits of the second product cannot carry into bit 10, so they are not registered.
   assign mag_product = {1'b0, mag_high} + {5'd0, mag_low};
 
   always_ff @(posedge clk) begin
     mag_scaled  <= mag_product[20:5];
-    margin_17   <= margin;
-    sum_17      <= sum_16;
-    reliable_17 <= reliable_16;
-    residual_17 <= residual_16;
+    margin_19   <= margin;
+    sum_19      <= sum_18;
+    reliable_19 <= reliable_18;
+    residual_19 <= residual_18;
   end
 
   // MATCH SCORE
   logic signed [19:0] score_raw;
 
-  assign score_raw = margin_17 - $signed({3'b000, mag_scaled, 1'b0});
+  assign score_raw = margin_19 - $signed({3'b000, mag_scaled, 1'b0});
 
   always_ff @(posedge clk) begin
     score    <= score_raw[19] ? '0 : score_raw[17:0];
-    sum      <= sum_17;
-    reliable <= reliable_17;
-    residual <= residual_17;
+    sum      <= sum_19;
+    reliable <= reliable_19;
+    residual <= residual_19;
   end
 
 endmodule

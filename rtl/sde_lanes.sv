@@ -27,7 +27,7 @@ module sde_lanes #(
   output logic [31:0]       out_data
 );
 
-  localparam int LANE_STAGES = 18;                           // sde_lane depth, kept in step by hand
+  localparam int LANE_STAGES = 20;                           // sde_lane depth, kept in step by hand
   localparam int LATENCY     = LANES + LANE_STAGES + 8 + 1;  // input register to result word
   localparam int TAG         = 7;
   localparam int EYE         = 9 + 9 + 17 + 1;
