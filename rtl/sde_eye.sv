@@ -17,9 +17,9 @@ module sde_eye (
   input  logic              diff_valid,      // stage 5
   input  logic              diff_row_start,  // stage 5
   input  logic              filter_valid,    // stage 10
-  input  logic [7:0]        tau,             // stage 15
+  input  logic [7:0]        tau,             // stage 14
 
-  // RESULT COLUMN, STAGE 18
+  // RESULT COLUMN, STAGE 19
   output logic signed [8:0] c,
   output logic signed [8:0] s,
   output logic [16:0]       rho2,

@@ -36,7 +36,7 @@ module sde_filters (
 );
 
   // INPUT REGISTERS
-  logic [18:1]      valid;
+  logic [19:1]      valid;
   logic [12:0]      x_1;
   logic [7:0]       width_1;
   logic             row_first_1, row_last_1;
@@ -44,15 +44,15 @@ module sde_filters (
   logic [11:0]      sum_l_1, sum_r_1;
   logic [7:0]       pixel_l_1, pixel_r_1;
   logic             window_full_1;
-  logic [17:1]      row_start_pipe;
-  logic [18:1][3:0] base_pipe;
-  logic [15:1][7:0] tau_pipe;
+  logic [18:1]      row_start_pipe;
+  logic [19:1][3:0] base_pipe;
+  logic [14:1][7:0] tau_pipe;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       valid <= '0;
     else
-      valid <= {valid[17:1], col_valid};
+      valid <= {valid[18:1], col_valid};
   end
 
   always_ff @(posedge clk) begin
@@ -73,15 +73,15 @@ module sde_filters (
 
   // SLOT PIPELINE
   logic             row_end;
-  logic [18:2][3:0] flag_pipe;               // result, sof, eol, eof
+  logic [19:2][3:0] flag_pipe;               // result, sof, eol, eof
 
   assign row_end = x_1 == {1'b0, width_1, 4'hF};
 
   always_ff @(posedge clk) begin
-    row_start_pipe[17:2] <= row_start_pipe[16:1];
-    base_pipe[18:2]      <= base_pipe[17:1];
-    tau_pipe[15:2]       <= tau_pipe[14:1];
-    flag_pipe            <= {flag_pipe[17:2], {x_1 >= 13'd16,
+    row_start_pipe[18:2] <= row_start_pipe[17:1];
+    base_pipe[19:2]      <= base_pipe[18:1];
+    tau_pipe[14:2]       <= tau_pipe[13:1];
+    flag_pipe            <= {flag_pipe[18:2], {x_1 >= 13'd16,
                                                row_first_1 && x_1 == 13'd16,
                                                row_end,
                                                row_last_1 && row_end}};
@@ -90,16 +90,16 @@ module sde_filters (
   // RESULT COLUMN
   // Counts the slots of the row from X = 0, offset so that it gives x = X - 16.
   always_ff @(posedge clk) begin
-    if (valid[17])
-      flt_x <= row_start_pipe[17] ? 12'hFF0 : flt_x + 12'd1;
+    if (valid[18])
+      flt_x <= row_start_pipe[18] ? 12'hFF0 : flt_x + 12'd1;
   end
 
-  assign flt_valid = valid[18];
-  assign flt_res   = flag_pipe[18][3];
-  assign flt_sof   = flag_pipe[18][2];
-  assign flt_eol   = flag_pipe[18][1];
-  assign flt_eof   = flag_pipe[18][0];
-  assign flt_base  = base_pipe[18];
+  assign flt_valid = valid[19];
+  assign flt_res   = flag_pipe[19][3];
+  assign flt_sof   = flag_pipe[19][2];
+  assign flt_eol   = flag_pipe[19][1];
+  assign flt_eof   = flag_pipe[19][0];
+  assign flt_base  = base_pipe[19];
 
   // EYES
   sde_eye u_left (
@@ -116,7 +116,7 @@ module sde_filters (
     .diff_valid     (valid[5]),
     .diff_row_start (row_start_pipe[5]),
     .filter_valid   (valid[10]),
-    .tau            (tau_pipe[15]),
+    .tau            (tau_pipe[14]),
     .c              (flt_cl),
     .s              (flt_sl),
     .rho2           (flt_rho2l),
@@ -137,7 +137,7 @@ module sde_filters (
     .diff_valid     (valid[5]),
     .diff_row_start (row_start_pipe[5]),
     .filter_valid   (valid[10]),
-    .tau            (tau_pipe[15]),
+    .tau            (tau_pipe[14]),
     .c              (flt_cr),
     .s              (flt_sr),
     .rho2           (flt_rho2r),

@@ -4,8 +4,8 @@ module sde_reliab (
   input  logic              in_valid,     // stage 10
   input  logic signed [8:0] c_in,         // stage 10, column x+1
   input  logic signed [8:0] s_in,
-  input  logic [7:0]        tau,          // stage 15
-  output logic signed [8:0] c_out,        // stage 18, column x
+  input  logic [7:0]        tau,          // stage 14
+  output logic signed [8:0] c_out,        // stage 19, column x
   output logic signed [8:0] s_out,
   output logic [16:0]       rho2,
   output logic              reliable
@@ -120,13 +120,15 @@ module sde_reliab (
     five_upper_14 <= five[19:2];
   end
 
-  // STAGE 15: 181 * rho2
+  // STAGE 15: 181 * rho2, and the eye's own TAU
   // 181 * rho2 is 1 modulo 4 times rho2 as well, so its two lowest bits are
-  // not stored either.
+  // not stored either. TAU gates 25 bits of every row, so each eye takes its
+  // own copy rather than share one register across both.
   logic signed [8:0]  c_15, s_15;
   logic [16:0]        rho2_15;
   logic signed [18:0] n_15;
   logic [24:2]        target_upper_15;
+  logic [7:0]         tau_15;
   logic [24:0]        target;
 
   assign target = {eleven_14, 4'b0000} + {5'b00000, five_upper_14, rho2_14[1:0]};
@@ -137,12 +139,12 @@ module sde_reliab (
     rho2_15         <= rho2_14;
     n_15            <= n_14;
     target_upper_15 <= target[24:2];
+    tau_15          <= tau;
   end
 
-  // STAGE 16: E/2, and the TAU product as a sum and a carry word
-  // The eight rows go through four levels of 3:2 compressors. No word can
-  // exceed the product, which stays below 2^33, and bits 4:0 of the carry word
-  // are always 0.
+  // STAGE 16: E/2, and the TAU product reduced to four words
+  // The eight rows go through two levels of 3:2 compressors here and two in
+  // the next stage. Only the bits that a word can reach are stored.
   function automatic logic [1:0][32:0] compress(input logic [32:0] a, input logic [32:0] b, input logic [32:0] c);
     logic [1:0][32:0] words;
     words[0] = a ^ b ^ c;
@@ -152,19 +154,17 @@ module sde_reliab (
 
   logic [24:0]      target_15;
   logic [7:0][32:0] tau_row;
-  logic [1:0][32:0] level_1a, level_1b, level_2a, level_2b, level_3, level_4;
+  logic [1:0][32:0] level_1a, level_1b, level_2a, level_2b;
 
   assign target_15 = {target_upper_15, rho2_15[1:0]};
 
   always_comb begin
     for (int bit_index = 0; bit_index < 8; bit_index++)
-      tau_row[bit_index] = tau[bit_index] ? 33'(target_15) << bit_index : 33'd0;
+      tau_row[bit_index] = tau_15[bit_index] ? 33'(target_15) << bit_index : 33'd0;
     level_1a = compress(tau_row[0], tau_row[1], tau_row[2]);
     level_1b = compress(tau_row[3], tau_row[4], tau_row[5]);
     level_2a = compress(level_1a[0], level_1a[1], level_1b[0]);
     level_2b = compress(level_1b[1], tau_row[6], tau_row[7]);
-    level_3  = compress(level_2a[0], level_2a[1], level_2b[0]);
-    level_4  = compress(level_3[0], level_3[1], level_2b[1]);
   end
 
   // E/2 is odd exactly when rho2 is, so its bit 0 is not stored.
@@ -172,8 +172,10 @@ module sde_reliab (
   logic signed [8:0]  c_16, s_16;
   logic [16:0]        rho2_16;
   logic [26:1]        half_error_upper_16;
-  logic [31:0]        bound_sum_16;
-  logic [32:5]        bound_carry_16;
+  logic [29:0]        word_a_16;
+  logic [27:3]        word_b_16;
+  logic [31:5]        word_c_16;
+  logic [31:7]        word_d_16;
 
   assign half_error = (27'(n_15) <<< 7) - $signed({2'b00, target_15});
 
@@ -182,39 +184,66 @@ module sde_reliab (
     s_16                <= s_15;
     rho2_16             <= rho2_15;
     half_error_upper_16 <= half_error[26:1];
-    bound_sum_16        <= level_4[0][31:0];
-    bound_carry_16      <= level_4[1][32:5];
+    word_a_16           <= level_2a[0][29:0];
+    word_b_16           <= level_2a[1][27:3];
+    word_c_16           <= level_2b[0][31:5];
+    word_d_16           <= level_2b[1][31:7];
   end
 
-  // STAGE 17: TAU * 181 * rho2
+  // STAGE 17: the TAU product as a sum and a carry word
+  // No word can exceed the product, which stays below 2^33, and bits 4:0 of
+  // the carry word are always 0.
+  logic [1:0][32:0] level_3, level_4;
+
+  always_comb begin
+    level_3 = compress(33'(word_a_16), {5'b0, word_b_16, 3'b000}, {1'b0, word_c_16, 5'b00000});
+    level_4 = compress(level_3[0], level_3[1], {1'b0, word_d_16, 7'b0000000});
+  end
+
   logic signed [8:0] c_17, s_17;
   logic [16:0]       rho2_17;
   logic [26:1]       half_error_upper_17;
-  logic [32:0]       bound_17;
+  logic [31:0]       bound_sum_17;
+  logic [32:5]       bound_carry_17;
 
   always_ff @(posedge clk) begin
     c_17                <= c_16;
     s_17                <= s_16;
     rho2_17             <= rho2_16;
     half_error_upper_17 <= half_error_upper_16;
-    bound_17            <= {1'b0, bound_sum_16} + {bound_carry_16, 5'b00000};
+    bound_sum_17        <= level_4[0][31:0];
+    bound_carry_17      <= level_4[1][32:5];
   end
 
-  // STAGE 18: strict compare |E/2| * 256 < TAU * 181 * rho2
+  // STAGE 18: TAU * 181 * rho2
+  logic signed [8:0] c_18, s_18;
+  logic [16:0]       rho2_18;
+  logic [26:1]       half_error_upper_18;
+  logic [32:0]       bound_18;
+
+  always_ff @(posedge clk) begin
+    c_18                <= c_17;
+    s_18                <= s_17;
+    rho2_18             <= rho2_17;
+    half_error_upper_18 <= half_error_upper_17;
+    bound_18            <= {1'b0, bound_sum_17} + {bound_carry_17, 5'b00000};
+  end
+
+  // STAGE 19: strict compare |E/2| * 256 < TAU * 181 * rho2
   logic signed [35:0] scaled_error;
   logic signed [35:0] bound;
   logic signed [35:0] above;
   logic signed [35:0] below;
 
-  assign scaled_error = 36'($signed({half_error_upper_17, rho2_17[0], 8'h00}));
-  assign bound        = $signed({3'b000, bound_17});
+  assign scaled_error = 36'($signed({half_error_upper_18, rho2_18[0], 8'h00}));
+  assign bound        = $signed({3'b000, bound_18});
   assign above        = scaled_error - bound;
   assign below        = scaled_error + bound;
 
   always_ff @(posedge clk) begin
-    c_out    <= c_17;
-    s_out    <= s_17;
-    rho2     <= rho2_17;
+    c_out    <= c_18;
+    s_out    <= s_18;
+    rho2     <= rho2_18;
     reliable <= (above < 0) && (below > 0);
   end
 
