@@ -13,7 +13,8 @@ module sde_bist (
   output logic        bist_hold,
   output logic        bist_own,
   output logic        bist_exit,
-  output logic        fifo_flush,
+  output logic        fifo_flush,     // closes the result port in the first cycle of a run
+  output logic        fifo_clear,     // holds the FIFO empty, bist_own or bist_exit
   output logic        st_lost,
   output logic        st_bist,
 
@@ -44,12 +45,17 @@ module sde_bist (
 
   localparam logic [2:0] LAST_ELEMENT = 3'd5;
 
+  // The tail and flush wait until the last read has passed the wrappers'
+  // port registers and their two checker stages.
+  localparam logic [7:0] LAST_CHECK = 8'd5;
+
   bist_state_t state;
   logic        req_sync;
   logic        req_last;
   logic        req_rise;
   logic        req_fall;
   logic        checker_sync;
+  logic [7:0]  address;
   logic [2:0]  element;
   logic        phase;         // second operation of a two-operation element
   logic        word_done;
@@ -92,17 +98,17 @@ module sde_bist (
   // Elements 0 to 5: up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) up(r0).
   assign descending   = element == 3'd3 || element == 3'd4;
   assign word_done    = phase || element == 3'd0 || element == LAST_ELEMENT;
-  assign element_done = descending ? bist_addr == 8'd0 : bist_addr == 8'd255;
+  assign element_done = descending ? address == 8'd0 : address == 8'd255;
   assign run_done     = word_done && element_done && element == LAST_ELEMENT;
 
   always_comb begin
     element_next = element;
     phase_next   = 1'b0;
-    addr_next    = bist_addr;
+    addr_next    = address;
     if (!word_done) begin
       phase_next = 1'b1;
     end else if (!element_done) begin
-      addr_next = descending ? bist_addr - 8'd1 : bist_addr + 8'd1;
+      addr_next = descending ? address - 8'd1 : address + 8'd1;
     end else begin
       element_next = element + 3'd1;
       addr_next    = element_next == 3'd3 || element_next == 3'd4 ? 8'd255 : 8'd0;
@@ -117,12 +123,16 @@ module sde_bist (
       bist_own      <= 1'b0;
       bist_ce       <= 1'b0;
       bist_exit     <= 1'b0;
+      fifo_flush    <= 1'b0;
+      fifo_clear    <= 1'b0;
       st_lost       <= 1'b0;
       bist_clear    <= 1'b0;
       bist_done_clk <= 1'b0;
       bist_aborted  <= 1'b0;
     end else begin
       bist_exit  <= 1'b0;
+      fifo_flush <= 1'b0;
+      fifo_clear <= bist_own;
       st_lost    <= 1'b0;
       bist_clear <= 1'b0;
 
@@ -132,12 +142,13 @@ module sde_bist (
         bist_done_clk <= 1'b0;
         bist_aborted  <= 1'b0;
       end else if (state != IDLE && state != FLUSH && req_fall) begin
-        state     <= state == KEEP ? IDLE : FLUSH;
-        bist_hold <= 1'b0;
-        bist_own  <= 1'b0;
-        bist_ce   <= 1'b0;
-        bist_exit <= 1'b1;
-        st_lost   <= fifo_nonempty && (state == HOLD || state == DRAIN);
+        state      <= state == KEEP ? IDLE : FLUSH;
+        bist_hold  <= 1'b0;
+        bist_own   <= 1'b0;
+        bist_ce    <= 1'b0;
+        bist_exit  <= 1'b1;
+        fifo_clear <= 1'b1;
+        st_lost    <= fifo_nonempty && (state == HOLD || state == DRAIN);
       end else begin
         unique case (state)
           IDLE: ;
@@ -146,11 +157,13 @@ module sde_bist (
               state <= DRAIN;
           end
           DRAIN: begin
-            if (bist_addr == 8'd255) begin
+            if (address == 8'd255) begin
               state      <= RUN;
               st_lost    <= fifo_nonempty;
               bist_own   <= 1'b1;
               bist_clear <= 1'b1;
+              fifo_flush <= 1'b1;
+              fifo_clear <= 1'b1;
               bist_ce    <= 1'b1;
             end
           end
@@ -161,14 +174,14 @@ module sde_bist (
             end
           end
           TAIL: begin
-            if (bist_addr == 8'd3) begin
+            if (address == LAST_CHECK) begin
               state         <= KEEP;
               bist_done_clk <= 1'b1;
             end
           end
           KEEP: ;
           FLUSH: begin
-            if (bist_addr == 8'd3) begin
+            if (address == LAST_CHECK) begin
               state         <= IDLE;
               bist_done_clk <= 1'b1;
               bist_aborted  <= 1'b1;
@@ -180,31 +193,45 @@ module sde_bist (
     end
   end
 
-  assign st_bist    = bist_hold;
-  assign fifo_flush = bist_clear;
+  assign st_bist = bist_hold;
 
-  // ADDRESS, OPERATION AND PATTERN
-  // The address register doubles as the drain, tail and flush counter.
+  // ADDRESS
+  // The address doubles as the drain, tail and flush counter. The wrappers
+  // read a copy of it, which keeps their load off the sequence logic.
+  logic [7:0] address_load;
+
+  always_comb begin
+    address_load = address;
+    if (req_fall)
+      address_load = 8'd0;
+    else if (state == DRAIN && address == 8'd255)
+      address_load = 8'd0;
+    else if (state == RUN && !run_done)
+      address_load = addr_next;
+    else if (state == RUN || state == HOLD)
+      address_load = 8'd0;
+    else if (state == DRAIN || state == TAIL || state == FLUSH)
+      address_load = address + 8'd1;
+  end
+
   always_ff @(posedge clk) begin
-    if (req_fall) begin
-      bist_addr <= 8'd0;
-    end else if (state == DRAIN && bist_addr == 8'd255) begin
+    address   <= address_load;
+    bist_addr <= address_load;
+  end
+
+  // OPERATION AND PATTERN
+  always_ff @(posedge clk) begin
+    if (state == DRAIN && address == 8'd255 && !req_fall) begin
       element      <= 3'd0;
       phase        <= 1'b0;
-      bist_addr    <= 8'd0;
       bist_we      <= 1'b1;
       bist_value   <= 1'b0;
       bist_checker <= checker_sync;
-    end else if (state == RUN && !run_done) begin
+    end else if (state == RUN && !run_done && !req_fall) begin
       element    <= element_next;
       phase      <= phase_next;
-      bist_addr  <= addr_next;
       bist_we    <= element_next == 3'd0 || phase_next;
       bist_value <= element_next[0] ? phase_next : element_next != 3'd0 && !phase_next;
-    end else if (state == RUN || state == HOLD) begin
-      bist_addr <= 8'd0;
-    end else if (state == DRAIN || state == TAIL || state == FLUSH) begin
-      bist_addr <= bist_addr + 8'd1;
     end
   end
 

@@ -20,7 +20,7 @@ module sde_outfifo (
 
   // BIST CONTROL
   input  logic        fifo_flush,
-  input  logic        bist_exit,
+  input  logic        fifo_clear,
   output logic        fifo_nonempty,
 
   // BIST BUS
@@ -36,9 +36,6 @@ module sde_outfifo (
 
   localparam int          STAGES   = 6;
   localparam logic [11:0] CAPACITY = 12'd2048;
-
-  logic clear;
-  assign clear = fifo_flush | bist_exit | bist_own;
 
   // PHASE
   logic write_phase;
@@ -118,7 +115,7 @@ module sde_outfifo (
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 3; i++) begin
-      if (!rst_n || clear)
+      if (!rst_n || fifo_clear)
         pack_valid[i] <= 1'b0;
       else
         pack_valid[i] <= pack_kept_valid[i] | (pack_push & (i == 0 || pack_kept_valid[i-1]));
@@ -131,7 +128,7 @@ module sde_outfifo (
 
   // MEMORY POINTERS
   always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
+    if (!rst_n || fifo_clear) begin
       write_pointer <= '0;
       read_pointer  <= '0;
       read_wait1    <= 1'b0;
@@ -221,7 +218,7 @@ module sde_outfifo (
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < STAGES; i++) begin
-      if (!rst_n || clear)
+      if (!rst_n || fifo_clear)
         stage_valid[i] <= 1'b0;
       else
         stage_valid[i] <= pop ? grown_valid[i+1] : grown_valid[i];
@@ -230,9 +227,9 @@ module sde_outfifo (
   end
 
   // The synchronised reset closes the port a cycle before the flops clear.
-  // The engine raises fifo_flush with bist_own, and the flush pulse closes the
-  // port in that first cycle. bist_own itself is kept off the port, because it
-  // fans out to every memory wrapper.
+  // The engine raises fifo_flush in the first cycle in which it owns the
+  // memories, a cycle before the staging is empty. It is a flop of its own
+  // with no other load, which keeps the port path short.
   assign res_valid = stage_valid[0] & port_rst_n & ~fifo_flush;
   assign res_data  = stage_data[0];
   assign pop       = res_valid & res_ready;
@@ -280,9 +277,9 @@ module sde_outfifo (
     end else begin
       taken     <= credit_take;
       arrived   <= out_valid;
-      released  <= clear ? out_valid : pop;
+      released  <= fifo_clear ? out_valid : pop;
       in_lanes  <= in_lanes_next;
-      in_use    <= clear ? in_lanes_next : in_use_kept;
+      in_use    <= fifo_clear ? in_lanes_next : in_use_kept;
       credit_ok <= in_use <= LAST_ISSUE;
     end
   end

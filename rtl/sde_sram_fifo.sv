@@ -16,22 +16,47 @@ module sde_sram_fifo (
   output logic         bist_fail
 );
 
-  localparam logic [63:0] CHECKERBOARD = {32{2'b01}};
+  localparam int GROUPS = 2;            // groups of 32 data bits
+
+  // BIST PORT REGISTERS
+  // The engine's bus spans the whole strip, so each wrapper registers its own
+  // copy next to the macro, and BIST operations reach the macro a cycle late.
+  // The pattern is two values, one for the even data bits and one for the
+  // odd ones. They and the select are registered once per group of data bits
+  // to keep their fanout small.
+  logic [GROUPS-1:0] test_own;
+  logic              test_ce;
+  logic              test_we;
+  logic [7:0]        test_addr;
+  logic [GROUPS-1:0] test_even;
+  logic [GROUPS-1:0] test_odd;
+  logic              test_clear;
+
+  always_ff @(posedge clk) begin
+    test_own   <= {GROUPS{bist_own}};
+    test_ce    <= bist_ce;
+    test_we    <= bist_we;
+    test_addr  <= bist_addr;
+    test_even  <= {GROUPS{bist_value ^ (bist_checker & ~bist_addr[0])}};
+    test_odd   <= {GROUPS{bist_value ^ (bist_checker & bist_addr[0])}};
+    test_clear <= bist_clear;
+  end
 
   // BIST MULTIPLEXER
-  logic [63:0]  bist_wdata;
   logic         ram_ce;
   logic         ram_we;
   logic [7:0]   ram_addr;
   logic [63:0]  ram_wdata;
   logic [63:0]  ram_rdata;
 
-  assign bist_wdata = {64{bist_value}} ^ (bist_checker ? CHECKERBOARD ^ {64{bist_addr[0]}} : '0);
+  assign ram_ce   = test_own[0] ? test_ce   : ce;
+  assign ram_we   = test_own[0] ? test_we   : we;
+  assign ram_addr = test_own[0] ? test_addr : addr;
 
-  assign ram_ce    = bist_own ? bist_ce    : ce;
-  assign ram_we    = bist_own ? bist_we    : we;
-  assign ram_addr  = bist_own ? bist_addr  : addr;
-  assign ram_wdata = bist_own ? bist_wdata : wdata;
+  always_comb begin
+    for (int group = 0; group < GROUPS; group++)
+      ram_wdata[group*32 +: 32] = test_own[group] ? {16{test_odd[group], test_even[group]}} : wdata[group*32 +: 32];
+  end
 
   fakeram_256x64 u_ram (
     .rd_out  (ram_rdata),
@@ -48,23 +73,32 @@ module sde_sram_fifo (
   end
 
   // BIST CHECKER
-  logic [1:0]   check_read;     // read issued one and two cycles ago
-  logic [1:0]   check_value;
-  logic [1:0]   check_odd;
-  logic [63:0]  expected;
+  // The compare is split at a register: each group is compared and reduced in
+  // one cycle, and the fail bit takes the OR of the groups in the next.
+  logic [2:0]        check_read;      // read issued one, two and three cycles ago
+  logic              check_even;
+  logic              check_odd;
+  logic [GROUPS-1:0] expect_even;
+  logic [GROUPS-1:0] expect_odd;
+  logic [GROUPS-1:0] mismatch;
 
   always_ff @(posedge clk) begin
-    check_read  <= {check_read[0], bist_own & bist_ce & ~bist_we};
-    check_value <= {check_value[0], bist_value};
-    check_odd   <= {check_odd[0], bist_addr[0]};
+    check_read  <= {check_read[1:0], test_own[0] & test_ce & ~test_we};
+    check_even  <= test_even[0];
+    check_odd   <= test_odd[0];
+    expect_even <= {GROUPS{check_even}};
+    expect_odd  <= {GROUPS{check_odd}};
   end
 
-  assign expected = {64{check_value[1]}} ^ (bist_checker ? CHECKERBOARD ^ {64{check_odd[1]}} : '0);
+  always_ff @(posedge clk) begin
+    for (int group = 0; group < GROUPS; group++)
+      mismatch[group] <= |(rdata[group*32 +: 32] ^ {16{expect_odd[group], expect_even[group]}});
+  end
 
   always_ff @(posedge clk) begin
-    if (bist_clear)
+    if (test_clear)
       bist_fail <= 1'b0;
-    else if (check_read[1] && rdata != expected)
+    else if (check_read[2] && mismatch != '0)
       bist_fail <= 1'b1;
   end
 

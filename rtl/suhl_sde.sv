@@ -55,13 +55,16 @@ module suhl_sde #(
 );
 
   // RESETS AND REGISTER CLOCK
-  logic core_rst_n;
-  logic port_rst_n;
-  logic reg_clk;
-  logic reg_rst_n_sync;
-  logic reg_port_rst_n;
+  logic       core_rst_n;
+  logic [1:0] port_rst_n;            // [0] pix_ready, [1] res_valid
+  logic       reg_clk;
+  logic       reg_rst_n_sync;
+  logic       reg_port_rst_n;
 
-  sde_reset_sync u_rst_sync (
+  // The ports sit at opposite ends of the die, so each gets its own copy.
+  sde_reset_sync #(
+    .PORTS (2)
+  ) u_rst_sync (
     .clk        (clk),
     .arst_n     (rst_n),
     .scan_mode  (scan_mode),
@@ -153,6 +156,7 @@ module suhl_sde #(
   logic        bist_own;
   logic        bist_exit;
   logic        fifo_flush;
+  logic        fifo_clear;
   logic        bist_ce;
   logic        bist_we;
   logic [7:0]  bist_addr;
@@ -164,7 +168,7 @@ module suhl_sde #(
   sde_linebuf u_linebuf (
     .clk           (clk),
     .rst_n         (core_rst_n),
-    .port_rst_n    (port_rst_n),
+    .port_rst_n    (port_rst_n[0]),
     .pix_valid     (pix_valid),
     .pix_ready     (pix_ready),
     .pix_data      (pix_data),
@@ -270,7 +274,7 @@ module suhl_sde #(
   sde_outfifo u_outfifo (
     .clk           (clk),
     .rst_n         (core_rst_n),
-    .port_rst_n    (port_rst_n),
+    .port_rst_n    (port_rst_n[1]),
     .out_valid     (out_valid),
     .out_data      (out_data),
     .res_valid     (res_valid),
@@ -280,7 +284,7 @@ module suhl_sde #(
     .credit_ok     (credit_ok),
     .lanes_busy    (lanes_busy),
     .fifo_flush    (fifo_flush),
-    .bist_exit     (bist_exit),
+    .fifo_clear    (fifo_clear),
     .fifo_nonempty (fifo_nonempty),
     .bist_own      (bist_own),
     .bist_ce       (bist_ce),
@@ -364,6 +368,7 @@ module suhl_sde #(
     .bist_own      (bist_own),
     .bist_exit     (bist_exit),
     .fifo_flush    (fifo_flush),
+    .fifo_clear    (fifo_clear),
     .st_lost       (st_lost),
     .st_bist       (st_bist),
     .bist_ce       (bist_ce),
