@@ -343,9 +343,11 @@ advance one register per lane, so each lane sees only its neighbours. The
 arctangent and magnitude tables are logic. The selector's best-so-far result
 travels with the lanes.
 
-The divider has one 19-bit subtract and select per stage, so each stage gives
-one quotient bit. It has 10 stages, for ``q[15:6]``, the bits that the tables
-read. The requirements ask for a 16-bit quotient in 16 stages, but the six low
+The divider gives one quotient bit per stage. Its steps are non-restoring: a
+stage adds or subtracts ``den`` by the sign of the partial remainder, which the
+previous stage registered, so no select follows the 19-bit adder. The quotient
+bits equal those of the restoring definition above. It has 10 stages, for
+``q[15:6]``, the bits that the tables read. The requirements ask for a 16-bit quotient in 16 stages, but the six low
 bits would reach no result: one table step is at most 1.3 angle units, against
 64 units for one LSB of the disparity. Six more stages per lane would only be
 removed again by synthesis as unread logic, so we do not build them. ``Re`` and
