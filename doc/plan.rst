@@ -116,9 +116,9 @@ Each domain has its own reset:
 * ``rst_n`` passes a two-flop synchroniser on ``clk`` and one more register
   stage, and then resets the datapath, the line-buffer and FIFO state, the BIST
   engine and the status registers synchronously (ASAP7's scan flops have no
-  asynchronous reset). The third stage is built twice from the settled second
-  stage: one copy resets the logic, the other gates ``pix_ready`` and
-  ``res_valid``. The two always agree, so the ports close three or four cycles
+  asynchronous reset). The third stage is built three times from the settled
+  second stage: one copy resets the logic, and one each, placed next to its
+  port, gates ``pix_ready`` and ``res_valid``. The copies always agree, so the ports close three or four cycles
   after ``rst_n`` falls, on a ``clk`` edge, and open in the first cycle in which
   the logic behind them is out of reset. Until the
   synchronised reset arrives, the block handles transfers normally. After a
