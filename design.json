@@ -64,7 +64,7 @@
       "+test=resets",
       "+test=tap",
       "+test=bist",
-      "+test=bist_fault +mem_fault=g_row[3].u_right",
+      "+test=bist_fault +mem_fault=g_row[3].u_right +mem_fault_zero=g_bank[3].u_sram +mem_fault_read=g_row[4].u_right",
       "+test=bist_stream",
       "+test=axil",
       "+test=protocol"
