@@ -1,0 +1,31 @@
+# CONTINUOUS INTEGRATION
+# The README's test command. Every step must pass; what is not met yet stands
+# in signoff/pending with its figure.
+CI_OUT := build/signoff
+
+.PHONY: ci ci-model ci-function ci-layout check-slack check-slack-fault
+
+ci: ci-model ci-function ci-layout
+
+ci-model:
+	python3 -m pytest -q -p no:cacheprovider tests
+
+ci-function:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(CI_OUT)/function
+
+ci-layout: place early equiv check-floorplan check-floorplan-fault check-slack check-slack-fault
+	signoff run signoff/$(TOP).toml --only placement,macros,grid,size,structure --out $(CI_OUT)/layout
+
+check-slack: $(BUILD)/reports/place_timing.txt
+	python3 scripts/check_slack.py $< signoff/pending
+
+# The slack check must fail on a report with negative slack and no pending row.
+check-slack-fault:
+	@mkdir -p $(BUILD)/faults
+	@printf 'worst slack max -12.5\n' > $(BUILD)/faults/place_timing.txt
+	@: > $(BUILD)/faults/pending
+	@if python3 scripts/check_slack.py $(BUILD)/faults/place_timing.txt $(BUILD)/faults/pending; then \
+	  echo "check_slack.py passed unlisted negative slack"; exit 1; \
+	else \
+	  echo "check_slack.py failed on unlisted negative slack, as it should"; \
+	fi

@@ -1,0 +1,94 @@
+Runs
+====
+
+Every run below is ``make place`` at full size (synthesis, floorplan, scan swap,
+global placement, scan stitch, detailed placement with repair, and the placed
+timing report) at the slow corner in the functional mode, with ideal clocks,
+5% derates and 20 ps of setup uncertainty. No run has reached the clock tree
+yet, so hold, routing overflow and router DRC counts are not measured. Placed
+cells count every instance but taps and the 20 macros, and area is the
+synthesised cell area with the macros. The commit is the one whose tree the run
+built. Runs 1 and 2 built working trees of the day, and the commit given is the
+one that recorded them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 12 14 10 11 9 9 9 11 9
+
+   * - Run
+     - Commit
+     - Change
+     - Stage
+     - WNS (ps)
+     - TNS (ns)
+     - Hold
+     - DRC
+     - Placed cells
+     - SLVT
+   * - 1
+     - ``95e1613``
+     - first full size, LANES = 6
+     - placed
+     - -508.7
+     -
+     - n/a
+     - n/a
+     - 103,386
+     -
+   * - 2
+     - ``a927b31``
+     - LANES 3, 4, 6 on one RTL
+     - placed
+     - -504.3 (3 lanes)
+     -
+     - n/a
+     - n/a
+     - 84,280 (3), 90,485 (4), 103,500 (6)
+     -
+   * - 3
+     - ``1595df9``
+     - three lanes, reset copy for the ports
+     - placed
+     - -305.8
+     - -153.3
+     - n/a
+     - n/a
+     - 84,288
+     - 14.6%
+   * - 4
+     - ``3fa080d``
+     - setup repair after placement
+     - placed
+     - -90.7
+     - -11.1
+     - n/a
+     - n/a
+     - 85,161
+     - 25.5%
+   * - 5
+     - ``95d19ce``
+     - line buffer, filter and lane pipelines
+     - placed
+     - -84.5
+     - -1.5
+     - n/a
+     - n/a
+     - 90,009
+     - 18.5%
+   * - 6
+     - ``6dc03a9``
+     - BIST bus registered per wrapper, reset bypass of kit cells
+     - placed
+     - -108.6
+     - -1.0
+     - n/a
+     - n/a
+     - 94,219
+     - 11.4%
+
+Records
+-------
+
+* ``01_lane_count.rst``: runs 1 and 2, which set ``LANES``.
+* ``02_reset_bypass.rst``: run 3, the reset pin's path through the scan bypass.
+* ``03_placed_closure.rst``: runs 4 to 6, placement repair and the pipelines.
