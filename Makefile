@@ -80,7 +80,7 @@ $(BUILD)/reports/place_timing.txt: $(STAMPS)/report_place.hash
 
 # CHECKS
 early: $(BUILD)/detail_place.odb
-	signoff run signoff/$(TOP).toml --early $(BUILD)/detail_place.def --out build/signoff/early
+	signoff run signoff/$(TOP).toml -j $(THREADS) --early $(BUILD)/detail_place.def --out build/signoff/early
 
 equiv: $(BUILD)/detail_place.odb
 	$(call run_equiv,$(BUILD)/detail_place.v,$(BUILD)/equiv,$(realpath $(BUILD))/stages)

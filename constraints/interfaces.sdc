@@ -65,6 +65,19 @@ set_input_delay {*}$at_reg -max [expr {0.5 * $reg_period}] [get_ports reg_rst_n]
 set_input_delay {*}$at_reg -min 0 [get_ports reg_rst_n]
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 
+# SCAN LOCKUP LATCHES
+# A lockup latch passes data only in shift mode, which has constraints of its
+# own. Elsewhere its hop from one clock to another would be timed as a full
+# cycle between clk, reg_clk and tck. The latches exist from the scan stitch
+# on.
+set lockup_outputs [get_pins -quiet scan_lockup_*/Q]
+if {[llength $lockup_outputs]} {
+  # Each hop out of a lockup latch gets the bound of a crossing.
+  set_max_delay $clk_period -ignore_clock_latency -through $lockup_outputs
+  # Hold is not checked across the hop, as on every other crossing.
+  set_false_path -hold -through $lockup_outputs
+}
+
 # TCK TO CLK
 # The BIST request and checker bit are levels that enter synchronisers on clk.
 set request_sync [get_pins {u_bist.u_req_sync.meta$*/D u_bist.u_checker_sync.meta$*/D}]
