@@ -101,3 +101,6 @@ check-floorplan-fault: $(BUILD)/detail_place.odb
 
 clean:
 	rm -rf $(BUILD)
+
+# CONTINUOUS INTEGRATION
+include ci.mk
