@@ -114,6 +114,129 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set slice($chain) [lrange $elements $first $last]
   foreach member $slice($chain) { set slice_of([lindex $member 0]) $chain }
 }
+
+# STRANDED GROUPS
+# Slice edges are straight lines in x, so a few flops at the top of a channel
+# between macros can end up with no flop of their own slice within reach, and
+# every order of that chain then keeps a hop past the limit. Each slice is
+# split into groups of grid cells that lie within reach of each other. A group
+# apart from the slice's largest one goes to the slice with the nearest cell,
+# and that slice gives the same count back from its flops nearest the donor,
+# so chain lengths stay as they were.
+set cell_size [expr {$scan_band / 2.0}]
+set reach [expr {int(($scan_hop_target - 2.0 * $cell_size) / $cell_size)}]
+set offsets {}
+for {set dx -$reach} {$dx <= $reach} {incr dx} {
+  for {set dy [expr {abs($dx) - $reach}]} {$dy <= $reach - abs($dx)} {incr dy} {
+    if {$dx || $dy} { lappend offsets [list $dx $dy] }
+  }
+}
+
+proc cell_of {member} {
+  list [expr {int([lindex $member 1] / $::cell_size)}] [expr {int([lindex $member 2] / $::cell_size)}]
+}
+
+proc cell_distance {a b} {
+  expr {(abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])) * $::cell_size}
+}
+
+# Groups of a slice's cells, largest first
+proc cell_groups {members} {
+  set cells [dict create]
+  foreach member $members { dict lappend cells [cell_of $member] $member }
+  set groups {}
+  set seen [dict create]
+  foreach start [dict keys $cells] {
+    if {[dict exists $seen $start]} continue
+    dict set seen $start 1
+    set queue [list $start]
+    set group {}
+    while {[llength $queue]} {
+      set queue [lassign $queue cell]
+      lappend group $cell
+      lassign $cell column row
+      foreach offset $::offsets {
+        set next [list [expr {$column + [lindex $offset 0]}] [expr {$row + [lindex $offset 1]}]]
+        if {[dict exists $cells $next] && ![dict exists $seen $next]} {
+          dict set seen $next 1
+          lappend queue $next
+        }
+      }
+    }
+    set group_members {}
+    foreach cell $group { lappend group_members {*}[dict get $cells $cell] }
+    lappend groups [list [llength $group_members] $group $group_members]
+  }
+  return [lsort -integer -decreasing -index 0 $groups]
+}
+
+proc nearest_cell_distance {cells targets} {
+  set best 1e9
+  foreach cell $cells {
+    foreach target $targets { set best [expr {min($best, [cell_distance $cell $target])}] }
+  }
+  return $best
+}
+
+set handed 0
+for {set round 0} {$round < 20} {incr round} {
+  set moved 0
+  for {set donor 0} {$donor < $scan_chains} {incr donor} {
+    set groups [cell_groups $slice($donor)]
+    foreach group [lrange $groups 1 end] {
+      lassign $group count cells members
+
+      # Nearest slice, the donor's own largest group included
+      set home_cells [lindex $groups 0 1]
+      set best_distance [nearest_cell_distance $cells $home_cells]
+      set taker -1
+      foreach other [list [expr {$donor - 1}] [expr {$donor + 1}]] {
+        if {$other < 0 || $other >= $scan_chains} continue
+        set other_cells [lsort -unique [lmap member $slice($other) { cell_of $member }]]
+        set distance [nearest_cell_distance $cells $other_cells]
+        if {$distance < $best_distance} {
+          set best_distance $distance
+          set taker $other
+        }
+      }
+      if {$taker < 0} continue
+
+      # Handed over
+      set names [dict create]
+      foreach member $members { dict set names [lindex $member 0] 1 }
+      set slice($donor) [lmap member $slice($donor) { if {[dict exists $names [lindex $member 0]]} continue; set member }]
+
+      # Given back: flops of the taker nearest the donor's largest group,
+      # synchroniser stages aside, which stay with their own stages
+      set scored {}
+      set cell_scores [dict create]
+      foreach member $slice($taker) {
+        if {[regexp {sync\.} [lindex $member 0]]} continue
+        set cell [cell_of $member]
+        if {![dict exists $cell_scores $cell]} {
+          dict set cell_scores $cell [nearest_cell_distance [list $cell] $home_cells]
+        }
+        lappend scored [list [dict get $cell_scores $cell] $member]
+      }
+      set given [lmap entry [lrange [lsort -real -index 0 $scored] 0 [expr {$count - 1}]] { lindex $entry 1 }]
+      set given_names [dict create]
+      foreach member $given { dict set given_names [lindex $member 0] 1 }
+      set slice($taker) [lmap member $slice($taker) { if {[dict exists $given_names [lindex $member 0]]} continue; set member }]
+      lappend slice($taker) {*}$members
+      lappend slice($donor) {*}$given
+      puts [format "scan stitch: %d elements from slice %d to %d, %d given back, %.1f um from the taker" \
+        $count $donor $taker [llength $given] $best_distance]
+      incr handed $count
+      incr moved
+    }
+  }
+  if {!$moved} break
+}
+puts "scan stitch: $handed elements handed to a neighbouring slice"
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  foreach member $slice($chain) { set slice_of([lindex $member 0]) $chain }
+}
+
 foreach {inst prefix} $first_stages {
   set name [$inst getName]
   if {![dict exists $later_stages $prefix]} continue
@@ -289,6 +412,52 @@ proc shorten_hops {path} {
       }
     }
   }
+
+  # A stretch of up to three elements that still ends in a hop over the
+  # target is moved, either way round, between the two elements where it costs
+  # least. A few flops left near a macro corner otherwise kept two long hops
+  # that no reversal could shorten.
+  for {set pass 0} {$pass < 3} {incr pass} {
+    for {set i 0} {$i < $count} {incr i} {
+      foreach size {1 2 3} {
+        set last [expr {$i + $size - 1}]
+        if {$last >= $count} break
+        set first_member [lindex $path $i]
+        set last_member [lindex $path $last]
+        set before [expr {$i > 0 ? [lindex $path [expr {$i - 1}]] : ""}]
+        set after [expr {$last + 1 < $count ? [lindex $path [expr {$last + 1}]] : ""}]
+        set long 0
+        if {$before ne "" && [distance $before $first_member] > $scan_hop_target} { set long 1 }
+        if {$after ne "" && [distance $last_member $after] > $scan_hop_target} { set long 1 }
+        if {!$long} continue
+        set saved 0.0
+        if {$before ne ""} { set saved [expr {$saved + [hop_cost $before $first_member]}] }
+        if {$after ne ""} { set saved [expr {$saved + [hop_cost $last_member $after]}] }
+        if {$before ne "" && $after ne ""} { set saved [expr {$saved - [hop_cost $before $after]}] }
+        set stretch [lrange $path $i $last]
+        set rest [lreplace $path $i $last]
+        set best 0.0
+        set move {}
+        for {set j 0} {$j < [llength $rest] - 1} {incr j} {
+          set c [lindex $rest $j]
+          set d [lindex $rest [expr {$j + 1}]]
+          set joined [hop_cost $c $d]
+          foreach way [list $stretch [lreverse $stretch]] {
+            set gain [expr {$saved + $joined - [hop_cost $c [lindex $way 0]] - [hop_cost [lindex $way end] $d]}]
+            if {$gain > $best + 1e-6} {
+              set best $gain
+              set move [list $j $way]
+            }
+          }
+        }
+        if {$move ne ""} {
+          lassign $move j way
+          set path [linsert $rest [expr {$j + 1}] {*}$way]
+          break
+        }
+      }
+    }
+  }
   return $path
 }
 
@@ -318,6 +487,7 @@ proc keep_first_stages_inside {path} {
 # STITCH
 set report [open $build/scan_chains.txt w]
 set latches 0
+set longest_overall 0.0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set path [keep_first_stages_inside [shorten_hops [route_slice $slice($chain)]]]
 
@@ -367,6 +537,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set previous $member
   }
   incr latches $chain_latches
+  set longest_overall [expr {max($longest_overall, $longest)}]
 
   # Last element to scan_out, in place of the tie that the RTL gave it
   set out_port [port "scan_out\[$chain\]"]
@@ -382,6 +553,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 close $report
 write_pin_order
 puts "scan stitch: $total elements in $scan_chains chains, $latches lockup latches"
+puts [format "scan stitch: longest hop %.1f um" $longest_overall]
+if {$longest_overall > $scan_hop_target} {
+  puts [format "scan stitch: warning, a hop of %.1f um is over the %.1f um target" $longest_overall $scan_hop_target]
+}
 
 global_connect
 
