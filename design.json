@@ -74,7 +74,7 @@
   "model": "model/sde_model.py",
   "macros": ["fakeram_256x128", "fakeram_256x64"],
   "platform": "asap7",
-  "flow": {"config": null, "sdc": null},
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc", "constraints/shift.sdc", "constraints/capture.sdc", "constraints/bist.sdc"]},
   "goal": {"figure": "bench_row_cycles", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
