@@ -1,4 +1,5 @@
 include tools/tools.mk
+include tools/sim.mk
 
 TOP         := suhl_sde
 BUILD       ?= build/$(TOP)

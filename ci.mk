@@ -5,7 +5,7 @@ CI_OUT := build/signoff
 
 .PHONY: ci ci-model ci-function ci-layout check-slack check-slack-fault
 
-ci: ci-model ci-function ci-layout
+ci: ci-model ci-function sim ci-layout
 
 ci-model:
 	python3 -m pytest -q -p no:cacheprovider tests
