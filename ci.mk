@@ -11,7 +11,7 @@ ci-model:
 	python3 -m pytest -q -p no:cacheprovider tests
 
 ci-function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(CI_OUT)/function
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
 
 ci-layout: place early equiv check-floorplan check-floorplan-fault check-slack check-slack-fault
 	signoff run signoff/$(TOP).toml --only placement,macros,grid,size,structure --out $(CI_OUT)/layout
