@@ -11,8 +11,13 @@ set_timing_derate -late 1.10 -cell_delay $sram_cells
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# PORT CLOCKS
+# Budgets count from the mean clock arrival at the registers, unless the mode
+# has named a virtual clock for them before this file.
+if {![info exists at_clk]} { set at_clk [at_mean_arrival clk] }
+if {![info exists at_reg]} { set at_reg [at_mean_arrival reg_clk] }
+
 # CLK: PIXEL AND RESULT STREAMS
-set at_clk [at_mean_arrival clk]
 set stream_in  [get_ports {pix_valid pix_data[*] pix_sof pix_eol pix_eof res_ready}]
 set stream_out [get_ports {pix_ready res_valid res_data[*]}]
 set_input_delay {*}$at_clk -max [expr {0.4 * $clk_period}] $stream_in
@@ -32,7 +37,6 @@ set_output_delay {*}$at_clk -max [expr {0.5 * $clk_period}] [get_ports {scan_out
 set_output_delay {*}$at_clk -min 0 [get_ports {scan_out[*]}]
 
 # REG_CLK: AXI4-LITE
-set at_reg [at_mean_arrival reg_clk]
 set axi_in [get_ports {axil_awvalid axil_awaddr[*] axil_wvalid axil_wdata[*] axil_wstrb[*]
                        axil_bready axil_arvalid axil_araddr[*] axil_rready}]
 set axi_out [get_ports {axil_awready axil_wready axil_bvalid axil_bresp[*]
