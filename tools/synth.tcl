@@ -52,8 +52,12 @@ link_design $top
 # CONSTRAINTS
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SYNTH_SDC)
 
+# gatesyn keeps no margin of its own for what placement and repair lose, so
+# its late derate stands 5% above that of the layout.
+set_timing_derate -late 1.10
+
 # BUILD
-synthesize -stages $out/stages
+synthesize -effort high -stages $out/stages
 
 # REPORTS
 report_results > $out/synth_results.txt
