@@ -448,6 +448,8 @@ LANES  Synthesised cells Placed cells
 
 A lane costs about 6,000 synthesised and 6,200 placed cells, and the rest of the
 block about 56,000. Three lanes come nearest to the 85,000 placed instances of
-the requirements, so ``LANES = 3``. Each lane covers ±4 pixels around its
+the requirements, so ``LANES = 3``. Pipelining for timing and the synthesis
+settings that met the clock later moved the count to 77,570 synthesised and
+88,985 placed cells (run 9 of the run table). Each lane covers ±4 pixels around its
 offset of ``b + 8k``, so the three lanes cover ``b - 4`` to ``b + 20`` pixels,
 with ``b`` from 0 to 192.

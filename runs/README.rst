@@ -85,6 +85,36 @@ one that recorded them.
      - n/a
      - 94,219
      - 11.4%
+   * - 7
+     - ``bf8a3ed``
+     - scan lockup hops bounded as crossings
+     - placed
+     - -44.1
+     - -0.07
+     - n/a
+     - n/a
+     - 93,832
+     - 8.1%
+   * - 8
+     - ``bca2bae``
+     - ``reg_rst_n`` bound by a ``reg_clk`` period, stitch hands stray flops over
+     - placed
+     - +3.5
+     - 0
+     - n/a
+     - n/a
+     - 94,385
+     - 9.8%
+   * - 9
+     - ``4ad1991``
+     - port budgets on virtual clocks in synthesis, higher synthesis effort
+     - placed
+     - +12.6
+     - 0
+     - n/a
+     - n/a
+     - 88,985
+     - 9.2%
 
 Records
 -------
@@ -92,3 +122,4 @@ Records
 * ``01_lane_count.rst``: runs 1 and 2, which set ``LANES``.
 * ``02_reset_bypass.rst``: run 3, the reset pin's path through the scan bypass.
 * ``03_placed_closure.rst``: runs 4 to 6, placement repair and the pipelines.
+* ``04_register_reset_and_stitch.rst``: runs 7 to 9, the last misses.
