@@ -79,6 +79,28 @@ $(BUILD)/reports/place_timing.txt: $(STAMPS)/report_place.hash
 	$(call run_stage,report_place,$(LOGS))
 	@head -2 $@
 
+# CLOCK TREE AND GLOBAL ROUTE
+# Not part of ci yet. Both stages time the slow and the fast corner.
+.PHONY: cts groute
+ROUTE_COMMON := $(FLOW_COMMON) flow/clock_settings.tcl constraints/func.sdc
+
+cts: $(BUILD)/cts.odb
+
+$(STAMPS)/cts.hash: FORCE $(BUILD)/detail_place.odb
+	$(call stamp,flow/cts.tcl $(ROUTE_COMMON) $(BUILD)/detail_place.odb,THREADS=$(THREADS))
+
+$(BUILD)/cts.odb: $(STAMPS)/cts.hash
+	$(call run_stage,cts,$(LOGS))
+
+groute: $(BUILD)/groute.odb
+
+$(STAMPS)/groute.hash: FORCE $(BUILD)/cts.odb
+	$(call stamp,flow/global_route.tcl $(ROUTE_COMMON) $(BUILD)/cts.odb,THREADS=$(THREADS))
+
+$(BUILD)/groute.odb: $(STAMPS)/groute.hash
+	$(call run_stage,global_route,$(LOGS))
+	@grep -i "overflow" $(LOGS)/global_route.log | tail -3
+
 # CHECKS
 early: $(BUILD)/detail_place.odb
 	signoff run signoff/$(TOP).toml -j $(THREADS) --early $(BUILD)/detail_place.def --out build/signoff/early
