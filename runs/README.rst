@@ -4,8 +4,10 @@ Runs
 Every run below is ``make place`` at full size (synthesis, floorplan, scan swap,
 global placement, scan stitch, detailed placement with repair, and the placed
 timing report) at the slow corner in the functional mode, with ideal clocks,
-5% derates and 20 ps of setup uncertainty. No run has reached the clock tree
-yet, so hold, routing overflow and router DRC counts are not measured. Placed
+5% derates and 20 ps of setup uncertainty. Run 10 goes on to ``make groute``
+and gives two figures each, after the clock tree and at global route, with hold
+at the fast corner. No run has been routed in detail, so router DRC counts are
+not measured. Placed
 cells count every instance but taps and the 20 macros, and area is the
 synthesised cell area with the macros. The commit is the one whose tree the run
 built. Runs 1 and 2 built working trees of the day, and the commit given is the
@@ -115,6 +117,16 @@ one that recorded them.
      - n/a
      - 88,985
      - 9.2%
+   * - 10
+     - ``90da2c7``
+     - clock tree, hold repair at the fast corner, global route
+     - tree / global route
+     - -33.9 / -98.9
+     - -0.05 / -0.95
+     - -17.0 / -23.9
+     - n/a
+     -
+     -
 
 Records
 -------
@@ -123,3 +135,4 @@ Records
 * ``02_reset_bypass.rst``: run 3, the reset pin's path through the scan bypass.
 * ``03_placed_closure.rst``: runs 4 to 6, placement repair and the pipelines.
 * ``04_register_reset_and_stitch.rst``: runs 7 to 9, the last misses.
+* ``05_clock_tree_and_global_route.rst``: run 10, the first clock tree and global route.
