@@ -61,18 +61,25 @@ set_output_delay {*}$at_tck -min 0 [get_ports tdo]
 
 # RESETS
 # rst_n and reg_rst_n are asynchronous and enter two-flop synchronisers. Their
-# budgets are those of any input on their clock, and the bounds ignore the
-# clock tree, so they hold however the synchronisers are clocked.
+# budgets are those of any input on their clock. Each keeps a bound of one
+# period of its synchroniser's clock and no hold check, because the second
+# stage absorbs an edge that lands inside the first one's window. The bound
+# counts from the registers' mean clock arrival, as the budget does, so it
+# stays one period once the tree exists.
+if {[catch {mean_clock_arrival clk} clk_mean]} { set clk_mean [mean_clock_arrival clk slow] }
+if {[catch {mean_clock_arrival reg_clk} reg_mean]} { set reg_mean [mean_clock_arrival reg_clk slow] }
 set_input_delay {*}$at_clk -max [expr {0.5 * $clk_period}] [get_ports rst_n]
 set_input_delay {*}$at_clk -min 0 [get_ports rst_n]
 set_input_delay {*}$at_reg -max [expr {0.5 * $reg_period}] [get_ports reg_rst_n]
 set_input_delay {*}$at_reg -min 0 [get_ports reg_rst_n]
-set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay [expr {$clk_period + $clk_mean}] -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
 
 # reg_rst_n is bounded by a reg_clk period, not a clk period. Its budget of
 # half a reg_clk period alone fills one clk period and left nothing for the
 # wire to its synchroniser.
-set_max_delay $reg_period -ignore_clock_latency -from [get_ports reg_rst_n]
+set_max_delay [expr {$reg_period + $reg_mean}] -ignore_clock_latency -from [get_ports reg_rst_n]
+set_false_path -hold -from [get_ports reg_rst_n]
 
 # SCAN LOCKUP LATCHES
 # A lockup latch passes data only in shift mode, which has constraints of its
