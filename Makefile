@@ -16,7 +16,7 @@ RTL_INC   := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open
 export FLOW_BUILD := $(BUILD)
 
 .PHONY: all synth floorplan place early equiv check-floorplan check-floorplan-fault clean FORCE
-all: place
+all: final
 
 # HASH STAMPS
 # A stamp holds the hashes of a stage's inputs and settings, and is written
@@ -79,27 +79,43 @@ $(BUILD)/reports/place_timing.txt: $(STAMPS)/report_place.hash
 	$(call run_stage,report_place,$(LOGS))
 	@head -2 $@
 
-# CLOCK TREE AND GLOBAL ROUTE
-# Not part of ci yet. Both stages time the slow and the fast corner.
-.PHONY: cts groute
+# CLOCK TREE, ROUTING, ECO AND FILL
+# These stages time the slow and the fast corner, in the functional mode.
 ROUTE_COMMON := $(FLOW_COMMON) flow/clock_settings.tcl constraints/func.sdc
+ROUTE_STAGES := cts global_route detail_route eco finish
 
+define route_stage
+$(STAMPS)/$(1).hash: FORCE $(2)
+	$$(call stamp,flow/$(1).tcl $(ROUTE_COMMON) $(2),THREADS=$(THREADS))
+
+$(3): $(STAMPS)/$(1).hash
+	$$(call run_stage,$(1),$(LOGS))
+endef
+
+$(eval $(call route_stage,cts,$(BUILD)/detail_place.odb,$(BUILD)/cts.odb))
+$(eval $(call route_stage,global_route,$(BUILD)/cts.odb,$(BUILD)/groute.odb))
+$(eval $(call route_stage,detail_route,$(BUILD)/groute.odb,$(BUILD)/route.odb))
+$(eval $(call route_stage,eco,$(BUILD)/route.odb,$(BUILD)/eco.odb))
+$(eval $(call route_stage,finish,$(BUILD)/eco.odb,$(BUILD)/final.odb))
+
+.PHONY: cts groute route eco final report
 cts: $(BUILD)/cts.odb
-
-$(STAMPS)/cts.hash: FORCE $(BUILD)/detail_place.odb
-	$(call stamp,flow/cts.tcl $(ROUTE_COMMON) $(BUILD)/detail_place.odb,THREADS=$(THREADS))
-
-$(BUILD)/cts.odb: $(STAMPS)/cts.hash
-	$(call run_stage,cts,$(LOGS))
-
 groute: $(BUILD)/groute.odb
+route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
+final: $(BUILD)/final.odb
 
-$(STAMPS)/groute.hash: FORCE $(BUILD)/cts.odb
-	$(call stamp,flow/global_route.tcl $(ROUTE_COMMON) $(BUILD)/cts.odb,THREADS=$(THREADS))
+# Setup at the slow corner and hold at the fast one, each in a session of its
+# own, on extracted wires.
+report: $(BUILD)/reports/final_timing_slow.txt $(BUILD)/reports/final_timing_fast.txt
 
-$(BUILD)/groute.odb: $(STAMPS)/groute.hash
-	$(call run_stage,global_route,$(LOGS))
-	@grep -i "overflow" $(LOGS)/global_route.log | tail -3
+.PRECIOUS: $(STAMPS)/report_%.hash
+$(STAMPS)/report_%.hash: FORCE $(BUILD)/final.odb
+	$(call stamp,flow/report_final.tcl flow/report_$*.tcl $(FLOW_COMMON) constraints/func.sdc $(BUILD)/final.odb,)
+
+$(BUILD)/reports/final_timing_%.txt: $(STAMPS)/report_%.hash
+	$(call run_stage,report_$*,$(LOGS))
+	@head -2 $@
 
 # CHECKS
 early: $(BUILD)/detail_place.odb

@@ -7,4 +7,5 @@ set hold_margin       5
 set sram_clock_pin    CE
 
 # GLOBAL ROUTE
-set groute_layer_adjustment 0.5
+# Share of each layer's tracks that global routing leaves to detailed routing.
+set groute_layer_adjustments {M2 0.5 M3 0.3 M4 0.3 M5 0.2 M6 0.2 M7 0.2}

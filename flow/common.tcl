@@ -21,6 +21,27 @@ proc read_libraries {} {
   foreach sram $srams { read_liberty $lib_dir/$sram.lib }
 }
 
+# Opens a saved stage with one or more named corners, slow (SS) and fast (FF).
+# The fakeram views are typical only, so every corner takes the same one.
+proc open_corners {stage corners} {
+  global build lib_dir vt_flavours srams
+  define_corners {*}$corners
+  read_db $build/$stage.odb
+  set files(slow) {SS_nldm_2* SS_nldm_220123}
+  set files(fast) {FF_nldm_2[12]* FF_nldm_220123}
+  foreach corner $corners {
+    lassign $files($corner) logic sequential
+    foreach vt $vt_flavours {
+      foreach group {INVBUF SIMPLE AO OA} {
+        read_liberty -corner $corner [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_${logic}.lib.gz]
+      }
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${sequential}.lib
+    }
+    foreach sram $srams { read_liberty -corner $corner $lib_dir/$sram.lib }
+  }
+  pad_cells
+}
+
 proc read_timing {{sdc constraints/flow.sdc}} {
   global platform
   read_sdc $sdc
@@ -37,7 +58,15 @@ proc open_stage {stage {sdc constraints/flow.sdc}} {
   read_db $build/$stage.odb
   read_libraries
   if {$sdc ne ""} { read_timing $sdc }
+  pad_cells
   set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
+}
+
+# OAI31xp67's pins can't be reached beside some flops (end-of-line keep-out
+# on M2), so the legaliser keeps a site free on both its sides.
+proc pad_cells {} {
+  global padded_cells
+  set_placement_padding -masters [get_lib_cells $padded_cells] -left 1 -right 1
 }
 
 proc save_stage {stage} {

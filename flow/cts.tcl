@@ -2,22 +2,8 @@ source flow/common.tcl
 source flow/clock_settings.tcl
 
 # CORNERS
-# The slow corner times setup and the fast corner hold. The fakeram views are
-# typical only, so both corners take the same one.
-define_corners slow fast
-read_db $build/detail_place.odb
-foreach vt $vt_flavours {
-  foreach group {INVBUF SIMPLE AO OA} {
-    read_liberty -corner slow [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_SS_nldm_2*.lib.gz]
-    read_liberty -corner fast [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_FF_nldm_2\[12\]*.lib.gz]
-  }
-  read_liberty -corner slow $lib_dir/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
-  read_liberty -corner fast $lib_dir/asap7sc7p5t_SEQ_${vt}VT_FF_nldm_220123.lib
-}
-foreach sram $srams {
-  read_liberty -corner slow $lib_dir/$sram.lib
-  read_liberty -corner fast $lib_dir/$sram.lib
-}
+# The slow corner times setup and the fast corner hold.
+open_corners detail_place {slow fast}
 read_timing constraints/func.sdc
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
 

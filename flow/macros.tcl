@@ -33,12 +33,13 @@ set fifo_height [expr {[$fifo_master getHeight] / $dbu}]
 
 # FIFO BLOCK
 # Two mirrored columns whose pin edges face each other, two banks high, flush
-# with the north edge near the east end. Bank j sits in column j % 2 and row
+# with the north edge near the east end. The banks of a column stand apart,
+# because pins at an edge that abuts the other bank can't be entered. Bank j sits in column j % 2 and row
 # j / 2 from the top. Macro corners stay on the M4 track grid.
 set fifo_block_width [expr {2 * $fifo_width + $lb_pin_channel}]
 set fifo_left [snap [expr {$core_right - $fifo_edge_gap - $fifo_block_width}] $site_width]
 set fifo_y(0) [snap [expr {$core_top - $fifo_height}] $macro_grid]
-set fifo_y(1) [snap [expr {$fifo_y(0) - $fifo_height}] $macro_grid]
+set fifo_y(1) [snap [expr {$fifo_y(0) - $fifo_height - $fifo_stack_gap}] $macro_grid]
 for {set bank 0} {$bank < 4} {incr bank} {
   set column [expr {$bank % 2}]
   set x [expr {$column ? $fifo_left + $fifo_width + $lb_pin_channel : $fifo_left}]

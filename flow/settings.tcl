@@ -9,7 +9,7 @@ set lib_dir    $platform/lib/NLDM
 set site       asap7sc7p5t
 set design     suhl_sde
 set build      [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/$design"}]
-set threads    4
+set threads    8
 
 # FLOORPLAN
 set start_utilisation 0.62
@@ -24,6 +24,7 @@ set lb_pin_channel    10.0     ;# between the pin edges of a line-buffer pair
 set macro_halo        1.08
 set macro_edge_gap    2.16     ;# west end of the line-buffer row, and FIFO to row
 set fifo_edge_gap     8.64     ;# FIFO block from the east core edge
+set fifo_stack_gap    2.16     ;# between the two banks of a column, filled by their halos
 set back_gap_min      8.0      ;# narrower gaps between pairs are closed up
 
 # PINS
@@ -65,6 +66,10 @@ set max_fanout        24
 set min_route_layer   M2
 set max_route_layer   M7
 set place_seed        1
+set padded_cells      {OAI31xp67_ASAP7_75t_*}
+
+# FILL
+set filler_cells      [concat {*}[lmap vt $vt_flavours { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
 
 # TIMING REPAIR
 set setup_margin      0

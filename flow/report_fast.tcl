@@ -1,0 +1,2 @@
+set report_corner fast
+source flow/report_final.tcl

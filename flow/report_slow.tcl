@@ -1,0 +1,2 @@
+set report_corner slow
+source flow/report_final.tcl
