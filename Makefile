@@ -121,8 +121,8 @@ $(BUILD)/reports/final_timing_%.txt: $(STAMPS)/report_%.hash
 early: $(BUILD)/detail_place.odb
 	signoff run signoff/$(TOP).toml -j $(THREADS) --early $(BUILD)/detail_place.def --out build/signoff/early
 
-equiv: $(BUILD)/detail_place.odb
-	$(call run_equiv,$(BUILD)/detail_place.v,$(BUILD)/equiv,$(realpath $(BUILD))/stages)
+equiv: $(BUILD)/final.odb
+	$(call run_equiv,$(BUILD)/final.v,$(BUILD)/equiv,$(realpath $(BUILD))/stages)
 
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --settings flow/settings.tcl --floorplan $(BUILD)/floorplan.json
 

@@ -13,11 +13,17 @@ ci-model:
 ci-function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
 
-ci-layout: place early equiv check-floorplan check-floorplan-fault check-slack check-slack-fault
-	signoff run signoff/$(TOP).toml --only placement,macros,grid,size,structure --out $(CI_OUT)/layout
+ci-layout: place early check-floorplan check-floorplan-fault check-slack check-slack-fault \
+           final report equiv check-routed-slack
+	signoff run signoff/$(TOP).toml --only placement,macros,grid,size,structure,routing --out $(CI_OUT)/layout
 
 check-slack: $(BUILD)/reports/place_timing.txt
 	python3 scripts/check_slack.py $< signoff/pending
+
+# Routed setup at the slow corner and hold at the fast one, on extracted wires.
+check-routed-slack: report
+	python3 scripts/check_slack.py $(BUILD)/reports/final_timing_slow.txt signoff/pending --key routed_setup_slack
+	python3 scripts/check_slack.py $(BUILD)/reports/final_timing_fast.txt signoff/pending --key routed_hold_slack
 
 # The slack check must fail on a report with negative slack and no pending row.
 check-slack-fault:

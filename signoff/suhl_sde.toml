@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/suhl_sde/synth.v"
-def = "build/suhl_sde/detail_place.def"
+def = "build/suhl_sde/final.def"
 
 # MODES
 [[mode]]
