@@ -117,6 +117,32 @@ $(BUILD)/reports/final_timing_%.txt: $(STAMPS)/report_%.hash
 	$(call run_stage,report_$*,$(LOGS))
 	@head -2 $@
 
+# GDS
+# The merge reads final.def, which the finish stage writes beside final.odb.
+PYTHON_EXE ?= python3
+DEF2GDS = $(PYTHON_EXE) scripts/def2gds.py --settings flow/settings.tcl
+
+.PHONY: gds gds-fault
+gds: $(BUILD)/final.gds
+
+$(BUILD)/final.gds: $(BUILD)/final.odb scripts/def2gds.py flow/settings.tcl
+	$(DEF2GDS) --def $(BUILD)/final.def --out $@
+
+# The merge must refuse a DEF in which one cell has a master with no layout.
+gds-fault: $(BUILD)/final.odb
+	@mkdir -p $(BUILD)/faults
+	awk '/^COMPONENTS/ { inside = 1 } \
+	     inside && !done && $$1 == "-" && $$3 ~ /_ASAP7_75t_R$$/ { $$3 = $$3 "_UNDRAWN"; done = 1 } \
+	     { print }' $(BUILD)/final.def > $(BUILD)/faults/undrawn_cell.def
+	@if $(DEF2GDS) --def $(BUILD)/faults/undrawn_cell.def --out $(BUILD)/faults/undrawn_cell.gds \
+	    2> $(BUILD)/faults/undrawn_cell.log; then \
+	  echo "def2gds.py merged a cell that has no layout"; exit 1; \
+	elif grep -q "_UNDRAWN (1 placed) has no layout" $(BUILD)/faults/undrawn_cell.log; then \
+	  echo "def2gds.py refused the cell with no layout, as it should"; \
+	else \
+	  cat $(BUILD)/faults/undrawn_cell.log; echo "def2gds.py failed for another reason"; exit 1; \
+	fi
+
 # CHECKS
 early: $(BUILD)/detail_place.odb
 	signoff run signoff/$(TOP).toml -j $(THREADS) --early $(BUILD)/detail_place.def --out build/signoff/early
