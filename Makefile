@@ -1,5 +1,6 @@
 include tools/tools.mk
 include tools/sim.mk
+include tools/netsim.mk
 
 TOP         := suhl_sde
 BUILD       ?= build/$(TOP)
