@@ -1,6 +1,7 @@
 include tools/tools.mk
 include tools/sim.mk
 include tools/netsim.mk
+include tools/power.mk
 
 TOP         := suhl_sde
 BUILD       ?= build/$(TOP)
