@@ -539,7 +539,14 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   incr latches $chain_latches
   set longest_overall [expr {max($longest_overall, $longest)}]
 
-  # Last element to scan_out, in place of the tie that the RTL gave it
+  # Last element to scan_out, in place of the tie that the RTL gave it. The
+  # gate keeps scan_out low outside scan mode, as the RTL has it, because the
+  # last flops have no reset and would show unknown data after one.
+  lassign $previous last_name last_x last_y
+  set gate [add_cell $scan_out_gate_cell scan_out_gate_$chain $last_x $last_y]
+  [$gate findITerm A] connect $shift_net
+  [$gate findITerm B] connect [[port scan_mode] getNet]
+  set shift_net [output_net [$gate findITerm Y] scan_out_gated_$chain]
   set out_port [port "scan_out\[$chain\]"]
   set tied_net [$out_port getNet]
   $out_port disconnect
