@@ -14,11 +14,16 @@ ci-function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
 
 ci-layout: place early check-floorplan check-floorplan-fault check-slack check-slack-fault \
-           final report equiv check-routed-slack
+           final report equiv check-routed-slack ci-netsim
 	signoff run signoff/$(TOP).toml --only placement,macros,grid,size,structure,routing --out $(CI_OUT)/layout
 
 check-slack: $(BUILD)/reports/place_timing.txt
 	python3 scripts/check_slack.py $< signoff/pending
+
+# Scan shift, memory BIST and unknown outputs on the final netlist, each with
+# its planted fault.
+ci-netsim: final
+	$(MAKE) scan-sim scan-sim-fault bist-sim bist-sim-fault x-check x-check-fault
 
 # Routed setup at the slow corner and hold at the fast one, on extracted wires.
 check-routed-slack: report
