@@ -57,6 +57,7 @@ power-sim:
 # $(1): runs as name, dump and log triples, $(2): report, $(3): log.
 define power_report
 	FLOW_BUILD=$(BUILD) POWER_DB=$(POWER_DB) POWER_RUNS="$(1)" POWER_MACRO_MW="$(POWER_MACRO_MW)" \
+	POWER_SPEF=$(POWER_DIR)/power.spef POWER_THREADS=$(THREADS) \
 	POWER_REPORT=$(2) $(PNR_TOOL) -exit scripts/power_workloads.tcl > $(3) 2>&1
 endef
 
