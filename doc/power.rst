@@ -55,7 +55,7 @@ outside the Liberty tables. The locked macro figures of the limits file
 46 mW for the 20 macros) are added to the power of the macro views, as the
 sign-off adds them.
 
-The report fails if a run does not pass, a window is not closed, a dump cannot
+The report fails if a run does not end with ``BENCH PASS``, a window is not closed, a dump cannot
 be read, or a dump gives the activity of less than 95% of the pins. A dump
 taken on another netlist than the database fails this check: the placed
 netlist read against the globally routed database covers 92% of the pins,
@@ -64,26 +64,44 @@ since the clock tree and the repair buffers are missing from it.
 Results
 -------
 
-Placed netlist and database of the layout at 88,985 placed cells, clocks
-ideal, parasitics estimated from the placement, power in mW:
+Final netlist and routed database of the block at 90,306 cells and 20 macros
+(build of the main branch with the routed, filled layout), propagated clocks,
+extracted parasitics, power in mW:
 
-==========  ===================  ======  ========  =========  =======  ======  =====
+==========  ===================  ======  ========  =========  =======  ======  ======
 Run         Window (ns)          Pins    Internal  Switching  Leakage  Macro   Total
-==========  ===================  ======  ========  =========  =======  ======  =====
-workload    15,829.0-18,451.0    100%    122.35    7.62       3.19     46.00   179.15
-bist        915.0-2,615.0        100%    118.46    7.41       3.37     46.00   175.23
-==========  ===================  ======  ========  =========  =======  ======  =====
+==========  ===================  ======  ========  =========  =======  ======  ======
+workload    15,830.0-18,452.0    100%    125.02    17.47      3.24     46.00   191.73
+bist        915.0-2,615.0        100%    120.97    17.37      3.47     46.00   187.82
+==========  ===================  ======  ========  =========  =======  ======  ======
 
-Streaming is the peak, 3.9 mW (2.2%) above the BIST run. The two differ
-little because most of the power is spent on every clock edge in both: the
-internal power holds the macro views' own 81.9 mW (82.6 mW in the BIST run),
-most of it clock pin energy that a macro takes whether it is accessed or not,
-and the clock pins of about 25,000 registers. What remains is the datapath in
-streaming, against the 20 macros' data buses and comparators, which the BIST
-run switches in every cycle.
+Streaming is the peak, 3.9 mW (2.1%) above the BIST run. By cell group:
+
+===================  ========  =====  ==========================================
+Group                workload  bist   Notes
+===================  ========  =====  ==========================================
+sequential           41.7      36.6   data registers load in every slot
+combinational        8.6       9.7    BIST input multiplexers and comparators
+clock                13.6      13.6   tree and gates, the same in both runs
+macro views          81.8      82.0   clock pin energy, whether accessed or not
+locked macro figure  46.0      46.0
+===================  ========  =====  ==========================================
+
+The two runs differ little because most of the power is spent on every clock
+edge in both: the clock tree, the clock pins of about 25,000 registers and the
+macros' own clock pins. The pipeline registers of the datapath are what
+streaming adds. The BIST run gains a little in the wrapper logic, which
+switches the 128-bit and 64-bit words of all 20 macros in every cycle.
 
 The sign-off's power workload is therefore the ``workload`` run, which is
-also its default.
+also its default. Its busy window is the one above (15,830 ns to 18,452 ns of
+the run). A window over the whole run would also take in the first 13 us, in
+which the line buffer only fills, and the last rows, which only drain it, so
+it would understate the busy power.
+
+On the placed netlist, with ideal clocks and parasitics estimated from the
+placement, the same windows gave 179.15 mW for streaming and 175.23 mW for
+BIST. The clock tree and the extracted wires add about 12 mW to each.
 
 Running it
 ----------
@@ -92,6 +110,10 @@ The report runs on the final netlist and database of the build::
 
     make power
     make power-fault
+
+On the final netlist the streaming run took 12 minutes and the BIST run 2.5
+minutes on a loaded machine at 4 threads, and each report under a minute. A
+run is stopped after 25 minutes.
 
 Until the routed block exists, the placed netlist and database stand in::
 
@@ -107,8 +129,8 @@ Known limits
 
 * Glitches are not counted. The cell models have no delays but the
   clock-to-output delay of the registers.
-* Each window is one stretch of one run with the seed of the bench. A longer
-  window or a frame of other content will move the figures by a little.
+* Each window is one stretch of one run with the seed of the bench. Other
+  windows and frames of other content have not been measured.
 * The macro views carry clock and leakage power of their own, about 4.1 mW
   for each line-buffer macro, on top of the locked figure. Both runs carry the
   same share, so the choice of the peak does not depend on it.

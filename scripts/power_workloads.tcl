@@ -16,6 +16,7 @@ set runs         [env_or POWER_RUNS ""]
 set macro_mw     [env_or POWER_MACRO_MW ""]
 set min_coverage [env_or POWER_MIN_COVERAGE 95.0]
 set report       [env_or POWER_REPORT ""]
+set_thread_count [env_or POWER_THREADS $threads]
 
 if {![file exists $db]} { fail "no database $db" }
 if {[llength $runs] == 0 || [llength $runs] % 3 != 0} {
@@ -62,8 +63,8 @@ if {$routed} {
 }
 
 # LOCKED MACRO POWER
-# The fakeram views carry only token power, so each instance gets the
-# figure of the limits file on top, as the sign-off adds it.
+# Each macro instance gets the figure of the limits file on top of the power
+# of its view, as the sign-off adds it.
 set macro_extra_w 0.0
 set macro_count 0
 foreach inst [$block getInsts] {
