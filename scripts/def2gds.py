@@ -195,9 +195,19 @@ def main():
         cell.clear()
         for index, target in targets.items():
             cell.shapes(target).insert(source.shapes(index))
+
+    # BLACK BOXES
+    # A macro keeps its outline and pin labels but no pin metal. Drawn pins would make sign-off
+    # judge the abstract as layout, and the fakeram abstracts put signal pins 24 nm from their
+    # M4 supply stripes (M4.S.2).
+    metal = [index for index in layout.layer_indexes() if re.fullmatch(r"[MV]\d+(\.PIN)?", layout.get_info(index).name)]
     for master in black_boxes:
+        cell = layout.cell(master)
+        for index in metal:
+            cell.shapes(index).clear()
+        labels = sum(1 for index in layout.layer_indexes() for _ in cell.each_shape(index) if _.is_text())
         print(f"def2gds: {master} has no layout in the kit and stays a black box"
-              f" (LEF outline and pins, {summary.masters[master]} placed)")
+              f" (LEF outline and {labels} pin labels, {summary.masters[master]} placed)")
 
     # WRITE
     save = db.SaveLayoutOptions()
