@@ -64,25 +64,25 @@ since the clock tree and the repair buffers are missing from it.
 Results
 -------
 
-Final netlist and routed database of the block at 90,306 cells and 20 macros
-(build of the main branch with the routed, filled layout), propagated clocks,
+Final netlist and routed database of the block at 90,606 cells and 20 macros
+(the routed and filled layout, with each ``scan_out`` gated by ``scan_mode``), propagated clocks,
 extracted parasitics, power in mW:
 
 ==========  ===================  ======  ========  =========  =======  ======  ======
 Run         Window (ns)          Pins    Internal  Switching  Leakage  Macro   Total
 ==========  ===================  ======  ========  =========  =======  ======  ======
-workload    15,830.0-18,452.0    100%    125.02    17.47      3.24     46.00   191.73
-bist        915.0-2,615.0        100%    120.97    17.37      3.47     46.00   187.82
+workload    15,830.0-18,452.0    100%    126.39    17.63      3.35     46.00   193.37
+bist        915.0-2,615.0        100%    121.88    17.44      3.67     46.00   188.99
 ==========  ===================  ======  ========  =========  =======  ======  ======
 
-Streaming is the peak, 3.9 mW (2.1%) above the BIST run. By cell group:
+Streaming is the peak, 4.4 mW (2.3%) above the BIST run. By cell group:
 
 ===================  ========  =====  ==========================================
 Group                workload  bist   Notes
 ===================  ========  =====  ==========================================
-sequential           41.7      36.6   data registers load in every slot
-combinational        8.6       9.7    BIST input multiplexers and comparators
-clock                13.6      13.6   tree and gates, the same in both runs
+sequential           42.0      36.8   data registers load in every slot
+combinational        9.1       9.8    BIST input multiplexers and comparators
+clock                14.4      14.4   tree and gates, the same in both runs
 macro views          81.8      82.0   clock pin energy, whether accessed or not
 locked macro figure  46.0      46.0
 ===================  ========  =====  ==========================================
@@ -99,9 +99,9 @@ the run). A window over the whole run would also take in the first 13 us, in
 which the line buffer only fills, and the last rows, which only drain it, so
 it would understate the busy power.
 
-On the placed netlist, with ideal clocks and parasitics estimated from the
+On the placed netlist of an earlier build, with ideal clocks and parasitics estimated from the
 placement, the same windows gave 179.15 mW for streaming and 175.23 mW for
-BIST. The clock tree and the extracted wires add about 12 mW to each.
+BIST. The clock tree and the extracted wires add about 14 mW to each.
 
 Running it
 ----------
@@ -111,7 +111,7 @@ The report runs on the final netlist and database of the build::
     make power
     make power-fault
 
-On the final netlist the streaming run took 12 minutes and the BIST run 2.5
+On the final netlist the streaming run took 13 minutes and the BIST run 3
 minutes on a loaded machine at 4 threads, and each report under a minute. A
 run is stopped after 25 minutes.
 
