@@ -40,9 +40,13 @@ set tap_distance      25
 set rail_width        0.018
 set m5_width 0.12 ;  set m5_pitch 5.4 ;  set m5_offset 0.300
 set m6_width 0.288;  set m6_pitch 5.4 ;  set m6_offset 0.513
-set m7_width 0.544;  set m7_pitch 10.8;  set m7_offset 2.7
+set m7_width 0.96;  set m7_pitch 10.8;  set m7_offset 2.7   ;# under 1 um, where the wide-metal spacing starts
+set top_width         1.9      ;# M8 and M9 mesh, each rail's straps top_pitch apart
+set top_pitch         10.0
 set bump_pitch        50.0
-set bump_strap_width  1.6
+set bump_first        {17.16 17.16} ;# first VDD bump on the die, over a VDD strap
+set bump_pad          16.0
+set bump_feed_step    2.0
 set m6_m7_cut_pitch   {0.34 0.08}
 set m8_m9_cut_pitch   0.114
 

@@ -1,9 +1,10 @@
-include = "signoff/suhl_sde.limits.toml"
+include = ["signoff/suhl_sde.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]
 synth = "build/suhl_sde/synth.v"
 def = "build/suhl_sde/final.def"
+gds = "build/suhl_sde/final.gds"
 
 # MODES
 [[mode]]
@@ -88,60 +89,8 @@ from = ["u_bist.bist_aborted*", "u_linebuf.g_row*.bist_fail*", "u_outfifo.g_bank
 reason = "fail and aborted bits are static while done is set, and the synchronised done selects them into the TAP's shift register"
 
 # POWER
-# Supply bumps on the M9 straps, each rail's 50 um apart, fed over the 16 um
-# of strap under each bump pad.
-[power]
-sources.VDD = [
-  ["M9", 39.66, 4.5], ["M9", 39.66, 12.5], ["M9", 39.66, 20.5],
-  ["M9", 39.66, 54.5], ["M9", 39.66, 62.5], ["M9", 39.66, 70.5],
-  ["M9", 39.66, 104.5], ["M9", 39.66, 112.5], ["M9", 39.66, 120.5],
-  ["M9", 89.66, 4.5], ["M9", 89.66, 12.5], ["M9", 89.66, 20.5],
-  ["M9", 89.66, 54.5], ["M9", 89.66, 62.5], ["M9", 89.66, 70.5],
-  ["M9", 89.66, 104.5], ["M9", 89.66, 112.5], ["M9", 89.66, 120.5],
-  ["M9", 139.66, 4.5], ["M9", 139.66, 12.5], ["M9", 139.66, 20.5],
-  ["M9", 139.66, 54.5], ["M9", 139.66, 62.5], ["M9", 139.66, 70.5],
-  ["M9", 139.66, 104.5], ["M9", 139.66, 112.5], ["M9", 139.66, 120.5],
-  ["M9", 189.66, 4.5], ["M9", 189.66, 12.5], ["M9", 189.66, 20.5],
-  ["M9", 189.66, 54.5], ["M9", 189.66, 62.5], ["M9", 189.66, 70.5],
-  ["M9", 189.66, 104.5], ["M9", 189.66, 112.5], ["M9", 189.66, 120.5],
-  ["M9", 239.66, 4.5], ["M9", 239.66, 12.5], ["M9", 239.66, 20.5],
-  ["M9", 239.66, 54.5], ["M9", 239.66, 62.5], ["M9", 239.66, 70.5],
-  ["M9", 239.66, 104.5], ["M9", 239.66, 112.5], ["M9", 239.66, 120.5],
-  ["M9", 289.66, 4.5], ["M9", 289.66, 12.5], ["M9", 289.66, 20.5],
-  ["M9", 289.66, 54.5], ["M9", 289.66, 62.5], ["M9", 289.66, 70.5],
-  ["M9", 289.66, 104.5], ["M9", 289.66, 112.5], ["M9", 289.66, 120.5],
-  ["M9", 339.66, 4.5], ["M9", 339.66, 12.5], ["M9", 339.66, 20.5],
-  ["M9", 339.66, 54.5], ["M9", 339.66, 62.5], ["M9", 339.66, 70.5],
-  ["M9", 339.66, 104.5], ["M9", 339.66, 112.5], ["M9", 339.66, 120.5],
-  ["M9", 389.66, 4.5], ["M9", 389.66, 12.5], ["M9", 389.66, 20.5],
-  ["M9", 389.66, 54.5], ["M9", 389.66, 62.5], ["M9", 389.66, 70.5],
-  ["M9", 389.66, 104.5], ["M9", 389.66, 112.5], ["M9", 389.66, 120.5],
-  ["M9", 439.66, 4.5], ["M9", 439.66, 12.5], ["M9", 439.66, 20.5],
-  ["M9", 439.66, 54.5], ["M9", 439.66, 62.5], ["M9", 439.66, 70.5],
-  ["M9", 439.66, 104.5], ["M9", 439.66, 112.5], ["M9", 439.66, 120.5],
-  ["M9", 489.66, 4.5], ["M9", 489.66, 12.5], ["M9", 489.66, 20.5],
-  ["M9", 489.66, 54.5], ["M9", 489.66, 62.5], ["M9", 489.66, 70.5],
-  ["M9", 489.66, 104.5], ["M9", 489.66, 112.5], ["M9", 489.66, 120.5],
-]
-sources.VSS = [
-  ["M9", 14.66, 29.5], ["M9", 14.66, 37.5], ["M9", 14.66, 45.5],
-  ["M9", 14.66, 79.5], ["M9", 14.66, 87.5], ["M9", 14.66, 95.5],
-  ["M9", 64.66, 29.5], ["M9", 64.66, 37.5], ["M9", 64.66, 45.5],
-  ["M9", 64.66, 79.5], ["M9", 64.66, 87.5], ["M9", 64.66, 95.5],
-  ["M9", 114.66, 29.5], ["M9", 114.66, 37.5], ["M9", 114.66, 45.5],
-  ["M9", 114.66, 79.5], ["M9", 114.66, 87.5], ["M9", 114.66, 95.5],
-  ["M9", 164.66, 29.5], ["M9", 164.66, 37.5], ["M9", 164.66, 45.5],
-  ["M9", 164.66, 79.5], ["M9", 164.66, 87.5], ["M9", 164.66, 95.5],
-  ["M9", 214.66, 29.5], ["M9", 214.66, 37.5], ["M9", 214.66, 45.5],
-  ["M9", 214.66, 79.5], ["M9", 214.66, 87.5], ["M9", 214.66, 95.5],
-  ["M9", 264.66, 29.5], ["M9", 264.66, 37.5], ["M9", 264.66, 45.5],
-  ["M9", 264.66, 79.5], ["M9", 264.66, 87.5], ["M9", 264.66, 95.5],
-  ["M9", 314.66, 29.5], ["M9", 314.66, 37.5], ["M9", 314.66, 45.5],
-  ["M9", 314.66, 79.5], ["M9", 314.66, 87.5], ["M9", 314.66, 95.5],
-  ["M9", 364.66, 29.5], ["M9", 364.66, 37.5], ["M9", 364.66, 45.5],
-  ["M9", 364.66, 79.5], ["M9", 364.66, 87.5], ["M9", 364.66, 95.5],
-  ["M9", 414.66, 29.5], ["M9", 414.66, 37.5], ["M9", 414.66, 45.5],
-  ["M9", 414.66, 79.5], ["M9", 414.66, 87.5], ["M9", 414.66, 95.5],
-  ["M9", 464.66, 29.5], ["M9", 464.66, 37.5], ["M9", 464.66, 45.5],
-  ["M9", 464.66, 79.5], ["M9", 464.66, 87.5], ["M9", 464.66, 95.5],
-]
+# The supply bumps come from the power grid stage, which writes them as feed
+# points under each bump pad. The committed copy must equal the one built.
+[[rebuilt]]
+committed = "signoff/power_sources.toml"
+built = "build/suhl_sde/power_sources.toml"
