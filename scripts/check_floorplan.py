@@ -276,10 +276,13 @@ class Checker:
             return None
 
         def reaches_port(net, port, seen):
+            # Through buffers, and through the gate that holds scan_out low
+            # outside scan mode.
             if pin_net.get(port) == net:
                 return True
             for inst, pin in self.loads(net):
-                if BUFFERS.match(masters.get(inst, "")) and inst not in seen:
+                passes = BUFFERS.match(masters.get(inst, "")) or inst.startswith("scan_out_gate_")
+                if passes and inst not in seen:
                     seen.add(inst)
                     if reaches_port(driver_net[inst].get("Y"), port, seen):
                         return True
