@@ -83,8 +83,8 @@ $(BUILD)/reports/place_timing.txt: $(STAMPS)/report_place.hash
 
 # CLOCK TREE, ROUTING, ECO AND FILL
 # These stages time the slow and the fast corner, in the functional mode.
-ROUTE_COMMON := $(FLOW_COMMON) flow/clock_settings.tcl constraints/func.sdc
-ROUTE_STAGES := cts global_route detail_route eco finish
+ROUTE_COMMON := $(FLOW_COMMON) flow/clock_settings.tcl constraints/func.sdc constraints/shift.sdc
+ROUTE_STAGES := cts global_route detail_route eco eco_shift finish
 
 define route_stage
 $(STAMPS)/$(1).hash: FORCE $(2)
@@ -98,7 +98,8 @@ $(eval $(call route_stage,cts,$(BUILD)/detail_place.odb,$(BUILD)/cts.odb))
 $(eval $(call route_stage,global_route,$(BUILD)/cts.odb,$(BUILD)/groute.odb))
 $(eval $(call route_stage,detail_route,$(BUILD)/groute.odb,$(BUILD)/route.odb))
 $(eval $(call route_stage,eco,$(BUILD)/route.odb,$(BUILD)/eco.odb))
-$(eval $(call route_stage,finish,$(BUILD)/eco.odb,$(BUILD)/final.odb))
+$(eval $(call route_stage,eco_shift,$(BUILD)/eco.odb,$(BUILD)/eco_shift.odb))
+$(eval $(call route_stage,finish,$(BUILD)/eco_shift.odb,$(BUILD)/final.odb))
 
 .PHONY: cts groute route eco final report
 cts: $(BUILD)/cts.odb
@@ -144,6 +145,15 @@ gds-fault: $(BUILD)/final.odb
 	else \
 	  cat $(BUILD)/faults/undrawn_cell.log; echo "def2gds.py failed for another reason"; exit 1; \
 	fi
+
+# SIGN-OFF
+# The routed design and its GDS, the project's own checks on the final netlist
+# and the power of both workloads, then every check of the sign-off. Outside
+# ci, because the whole sign-off takes over an hour at full size.
+.PHONY: signoff
+signoff: final report gds gds-fault check-routed-slack
+	$(MAKE) scan-sim scan-sim-fault bist-sim bist-sim-fault x-check x-check-fault power power-fault
+	signoff run signoff/$(TOP).toml -j $(THREADS)
 
 # CHECKS
 early: $(BUILD)/detail_place.odb

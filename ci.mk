@@ -14,8 +14,8 @@ ci-function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
 
 ci-layout: place early check-floorplan check-floorplan-fault check-slack check-slack-fault \
-           final report equiv check-routed-slack ci-netsim
-	signoff run signoff/$(TOP).toml --only placement,macros,grid,size,structure,routing --out $(CI_OUT)/layout
+           final report gds gds-fault equiv check-routed-slack ci-netsim
+	signoff run signoff/$(TOP).toml --only placement,macros,grid,size,structure,routing,rebuilt --out $(CI_OUT)/layout
 
 check-slack: $(BUILD)/reports/place_timing.txt
 	python3 scripts/check_slack.py $< signoff/pending

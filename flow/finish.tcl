@@ -1,5 +1,5 @@
 source flow/common.tcl
-open_stage eco ""
+open_stage eco_shift ""
 
 # FILL
 # Plain fillers only. Decap cells carry metal of their own, which can break
