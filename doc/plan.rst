@@ -453,3 +453,24 @@ settings that met the clock later moved the count to 77,570 synthesised and
 88,985 placed cells (run 9 of the run table). Each lane covers ±4 pixels around its
 offset of ``b + 8k``, so the three lanes cover ``b - 4`` to ``b + 20`` pixels,
 with ``b`` from 0 to 192.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``e2e6be5``, the last change under ``rtl/``.
+Routing and the first whole sign-off called for no RTL change: their misses
+were mended in the constraints, the power grid and the layout stages. From
+here on an RTL change needs a reason from a report, a review or a failing
+test, and its commit names that reason.
+
+The start utilisation of 62% over the synthesised cells and the 20 macros
+gave this outline:
+
+=========  =========  ==========  ============
+Outline    Width      Height      Area
+=========  =========  ==========  ============
+Die        499.88 um  125.28 um   62,625 um2
+Core       495.56 um  120.96 um   59,943 um2
+=========  =========  ==========  ============
+
+The core keeps 2.16 um to the die edge on every side.
