@@ -6,9 +6,11 @@ global placement, scan stitch, detailed placement with repair, and the placed
 timing report) at the slow corner in the functional mode, with ideal clocks,
 5% derates and 20 ps of setup uncertainty. Run 10 goes on to ``make groute``
 and gives two figures each, after the clock tree and at global route, with hold
-at the fast corner. No run has been routed in detail, so router DRC counts are
-not measured. Placed
-cells count every instance but taps and the 20 macros, and area is the
+at the fast corner. Runs 11 on are ``make final report``: setup at the slow
+corner and hold at the fast one on the router's extraction of the routed and
+filled design, one corner a session, and DRC is the router's marker count
+after the last ECO. Placed
+cells count every instance but taps, fill and the 20 macros, and area is the
 synthesised cell area with the macros. The commit is the one whose tree the run
 built. Runs 1 and 2 built working trees of the day, and the commit given is the
 one that recorded them.
@@ -127,6 +129,46 @@ one that recorded them.
      - n/a
      -
      -
+   * - 11
+     - ``d2f6825``
+     - routing stages, ECO on extracted wires, fill; first whole sign-off
+     - routed
+     - +3.7
+     - 0
+     - +7.5
+     - 0
+     - 90,306
+     - 11.1%
+   * - 12
+     - ``7ca47af``
+     - ``scan_out`` gated by ``scan_mode``
+     - routed
+     - +8.8
+     - 0
+     - +8.0
+     - 0
+     - 90,606
+     - 13.2%
+   * - 13
+     - not kept
+     - lockup latch on the capturing clock, ``scan_en`` free in repairs
+     - routed
+     - -9365.3
+     - -9.6
+     - +6.5
+     - 0
+     - 93,328
+     - 20.5%
+   * - 14
+     - ``22cf8a3``
+     - M8/M9 mesh and bump pads, shift-mode hold ECO
+     - routed
+     - +17.6
+     - 0
+     - +7.6
+     - 0
+     - 90,696
+     - 12.4%
 
 Records
 -------
@@ -136,3 +178,5 @@ Records
 * ``03_placed_closure.rst``: runs 4 to 6, placement repair and the pipelines.
 * ``04_register_reset_and_stitch.rst``: runs 7 to 9, the last misses.
 * ``05_clock_tree_and_global_route.rst``: run 10, the first clock tree and global route.
+* ``06_routing_and_first_signoff.rst``: runs 11 to 14, routing, the first whole
+  sign-off, the power grid mesh and the shift-mode ECO.
