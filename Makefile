@@ -128,7 +128,10 @@ DEF2GDS = $(PYTHON_EXE) scripts/def2gds.py --settings flow/settings.tcl
 .PHONY: gds gds-fault
 gds: $(BUILD)/final.gds
 
-$(BUILD)/final.gds: $(BUILD)/final.odb scripts/def2gds.py flow/settings.tcl
+$(STAMPS)/gds.hash: FORCE $(BUILD)/final.odb
+	$(call stamp,scripts/def2gds.py flow/settings.tcl $(BUILD)/final.def,)
+
+$(BUILD)/final.gds: $(STAMPS)/gds.hash
 	$(DEF2GDS) --def $(BUILD)/final.def --out $@
 
 # The merge must refuse a DEF in which one cell has a master with no layout.
