@@ -17,7 +17,7 @@ RTL_INC   := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open
 
 export FLOW_BUILD := $(BUILD)
 
-.PHONY: all synth floorplan place early equiv check-floorplan check-floorplan-fault clean FORCE
+.PHONY: all synth floorplan place early equiv check-floorplan check-floorplan-fault check-final check-slvt-fault clean FORCE
 all: final
 
 # HASH STAMPS
@@ -169,6 +169,23 @@ CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --settings flow/settings.tc
 
 check-floorplan: $(BUILD)/detail_place.odb
 	$(CHECK_FLOORPLAN) --def $(BUILD)/detail_place.def
+
+# The routed and filled design, behind the clock tree: the same targets and
+# the SLVT share after every repair.
+check-final: $(BUILD)/final.odb
+	$(CHECK_FLOORPLAN) --routed --def $(BUILD)/final.def
+
+# The checker must fail on a final DEF whose logic cells are all SLVT.
+check-slvt-fault: $(BUILD)/final.odb
+	@mkdir -p $(BUILD)/faults
+	sed -E '/^COMPONENTS/,/^END COMPONENTS/ s/_ASAP7_75t_(R|L) /_ASAP7_75t_SL /' $(BUILD)/final.def > $(BUILD)/faults/all_slvt.def
+	@if $(CHECK_FLOORPLAN) --routed --def $(BUILD)/faults/all_slvt.def > $(BUILD)/faults/all_slvt.log; then \
+	  echo "check_floorplan.py passed a design of SLVT cells only"; exit 1; \
+	elif grep -q "FAIL  SLVT share" $(BUILD)/faults/all_slvt.log; then \
+	  echo "check_floorplan.py failed on the SLVT share, as it should"; \
+	else \
+	  cat $(BUILD)/faults/all_slvt.log; echo "check_floorplan.py failed for another reason"; exit 1; \
+	fi
 
 # The checker must fail on a placed DEF with one line-buffer macro turned.
 check-floorplan-fault: $(BUILD)/detail_place.odb

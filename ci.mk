@@ -14,7 +14,7 @@ ci-function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
 
 ci-layout: place early check-floorplan check-floorplan-fault check-slack check-slack-fault \
-           final report gds gds-fault equiv check-routed-slack ci-netsim
+           final report gds gds-fault equiv check-routed-slack check-final check-slvt-fault ci-netsim
 	signoff run signoff/$(TOP).toml --only placement,macros,grid,size,structure,routing,rebuilt --out $(CI_OUT)/layout
 
 check-slack: $(BUILD)/reports/place_timing.txt

@@ -127,6 +127,7 @@ class Checker:
         self.settings = settings
         self.floorplan = floorplan
         self.sizes = sizes
+        self.routed = False
         self.failures = []
         self.passes = []
 
@@ -320,7 +321,7 @@ class Checker:
                     previous = None
                     continue
                 clock = driver_net[name].get("CLK")
-                if previous is not None and clock != previous[1]:
+                if previous is not None and clock != previous[1] and not self.routed:
                     missing_latches.append(f"{previous[0]} -> {name}")
                 previous = (name, clock)
             for index, name in enumerate(path):
@@ -337,6 +338,8 @@ class Checker:
         self.expect(len(lengths) == chains and spread <= balance, "chain balance",
                     f"lengths {min(lengths)}-{max(lengths)}, {100 * spread:.2f}% from the mean")
         self.expect(worst_hop[0] <= max_hop, "longest hop", f"{worst_hop[0]:.1f} um ({worst_hop[1]})")
+        # Behind the clock tree every leaf has a net of its own, so clock
+        # changes are judged on the placed design alone.
         self.expect(not missing_latches, "lockup latches at clock changes",
                     f"{len(missing_latches)} missing, first {missing_latches[:2]}")
         self.expect(not first_stages, "synchroniser first stages inside their chains",
@@ -349,8 +352,20 @@ class Checker:
         fanout = len(self.loads(pin_net.get("scan_en")))
         self.expect(fanout <= limit, "scan_en buffered", f"the port drives {fanout} pins, limit {limit}")
 
+    def check_threshold_mix(self):
+        # Share of SLVT cells among the logic cells: taps, fill and macros aside.
+        srams = self.settings["srams"].split()
+        logic = [master for master, *_ in self.design.components.values()
+                 if not master.startswith(("TAPCELL", "FILLER", "DECAP")) and master not in srams]
+        slvt = sum(1 for master in logic if master.endswith("_SL"))
+        share = slvt / len(logic) if logic else 1.0
+        limit = float(self.settings["slvt_share_max"])
+        self.expect(bool(logic) and share <= limit, "SLVT share",
+                    f"{slvt} of {len(logic)} cells, {100 * share:.1f}% against {100 * limit:.0f}%")
+
     def run(self):
         self.check_outline()
+        self.check_threshold_mix()
         self.check_macros()
         self.check_pins()
         self.check_routing_layers()
@@ -362,12 +377,14 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--floorplan", required=True)
+    parser.add_argument("--routed", action="store_true", help="a DEF behind the clock tree")
     parser.add_argument("--verbose", action="store_true")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
     floorplan = json.load(open(arguments.floorplan))
     checker = Checker(Design(arguments.def_file), settings, floorplan, read_lef_sizes(lef_paths(settings)))
+    checker.routed = arguments.routed
     checker.run()
 
     if arguments.verbose:
