@@ -5,7 +5,7 @@ NETSIM_DIR      ?= $(BUILD)/netsim
 NETSIM_KIT_DIR  ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 NETSIM_SECONDS  ?= 900
 NETSIM_MEMORIES := sim/fakeram_256x128.sv sim/fakeram_256x64.sv
-NETSIM_FAULTS   := $(NETSIM_DIR)/faults
+NETSIM_FAULTS   = $(NETSIM_DIR)/faults
 
 SCAN_BENCH  := tb/netlist/sde_net_scan_tb.sv
 BIST_BENCH  := tb/sde_tb_pkg.sv tb/sde_tb_tap.sv tb/netlist/sde_net_bist_tb.sv
