@@ -542,11 +542,17 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   # Last element to scan_out, in place of the tie that the RTL gave it. The
   # gate keeps scan_out low outside scan mode, as the RTL has it, because the
   # last flops have no reset and would show unknown data after one.
+  # The port buffer comes with the gate and is kept, because the port buffers
+  # of a later stage pass over an output that case analysis holds constant.
   lassign $previous last_name last_x last_y
   set gate [add_cell $scan_out_gate_cell scan_out_gate_$chain $last_x $last_y]
   [$gate findITerm A] connect $shift_net
   [$gate findITerm B] connect [[port scan_mode] getNet]
-  set shift_net [output_net [$gate findITerm Y] scan_out_gated_$chain]
+  set gated_net [output_net [$gate findITerm Y] scan_out_gated_$chain]
+  set buffer [add_cell $scan_out_buffer_cell scan_out_buffer_$chain $last_x $last_y]
+  [$buffer findITerm A] connect $gated_net
+  set shift_net [output_net [$buffer findITerm Y] scan_out_buffered_$chain]
+  $buffer setDoNotTouch 1
   set out_port [port "scan_out\[$chain\]"]
   set tied_net [$out_port getNet]
   $out_port disconnect

@@ -57,6 +57,7 @@ set scan_mux_cell     AO22x1_ASAP7_75t_R
 set scan_inv_cell     INVx1_ASAP7_75t_R
 set lockup_cell       DLLx1_ASAP7_75t_R
 set scan_out_gate_cell AND2x2_ASAP7_75t_R
+set scan_out_buffer_cell BUFx2_ASAP7_75t_R
 set scan_chains       16
 set scan_band         5.4      ;# height of the bands a chain snakes through
 set scan_max_hop      40.0
