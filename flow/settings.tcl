@@ -40,7 +40,7 @@ set tap_distance      25
 set rail_width        0.018
 set m5_width 0.12 ;  set m5_pitch 5.4 ;  set m5_offset 0.300
 set m6_width 0.288;  set m6_pitch 5.4 ;  set m6_offset 0.513
-set m7_width 0.96;  set m7_pitch 10.8;  set m7_offset 2.7   ;# under 1 um, where the wide-metal spacing starts
+set m7_width 0.632; set m7_pitch 10.8;  set m7_offset 2.7   ;# the deck allows M7 0.64 um wide at most
 set top_width         1.9      ;# M8 and M9 mesh, each rail's straps top_pitch apart
 set top_pitch         10.0
 set bump_pitch        50.0
