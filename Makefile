@@ -120,6 +120,21 @@ $(BUILD)/reports/final_timing_%.txt: $(STAMPS)/report_%.hash
 	$(call run_stage,report_$*,$(LOGS))
 	@head -2 $@
 
+# HAND-OFF VIEWS
+# A LEF abstract and a Liberty view at the slow and the fast corner, each
+# corner in a session of its own, and the functional constraints as the timer
+# resolved them. The netlist, the SPEF of each corner and the GDS lie beside
+# them in the build folder.
+.PHONY: handoff
+handoff: $(BUILD)/handoff/suhl_sde_slow.lib $(BUILD)/handoff/suhl_sde_fast.lib gds
+
+.PRECIOUS: $(STAMPS)/handoff_%.hash
+$(STAMPS)/handoff_%.hash: FORCE $(BUILD)/reports/final_timing_%.txt
+	$(call stamp,flow/handoff.tcl flow/handoff_$*.tcl $(FLOW_COMMON) constraints/func.sdc $(BUILD)/final.odb $(BUILD)/final_$*.spef,)
+
+$(BUILD)/handoff/suhl_sde_%.lib: $(STAMPS)/handoff_%.hash
+	$(call run_stage,handoff_$*,$(LOGS))
+
 # GDS
 # The merge reads final.def, which the finish stage writes beside final.odb.
 PYTHON_EXE ?= python3

@@ -1,0 +1,2 @@
+set view_corner fast
+source flow/handoff.tcl

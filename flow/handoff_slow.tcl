@@ -1,0 +1,2 @@
+set view_corner slow
+source flow/handoff.tcl
