@@ -169,7 +169,7 @@ gds-fault: $(BUILD)/final.odb
 # and the power of both workloads, then every check of the sign-off. Outside
 # ci, because the whole sign-off takes over an hour at full size.
 .PHONY: signoff
-signoff: final report gds gds-fault check-routed-slack
+signoff: final report gds gds-fault check-routed-slack handoff
 	$(MAKE) scan-sim scan-sim-fault bist-sim bist-sim-fault x-check x-check-fault power power-fault
 	signoff run signoff/$(TOP).toml -j $(THREADS)
 
