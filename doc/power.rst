@@ -64,18 +64,20 @@ since the clock tree and the repair buffers are missing from it.
 Results
 -------
 
-Final netlist and routed database of the block at 90,606 cells and 20 macros
-(the routed and filled layout, with each ``scan_out`` gated by ``scan_mode``), propagated clocks,
-extracted parasitics, power in mW:
+Final netlist and routed database of run 16 (90,374 placed cells and 20
+macros, routed and filled, with each ``scan_out`` gated by ``scan_mode``),
+propagated clocks, extracted parasitics, power in mW:
 
 ==========  ===================  ======  ========  =========  =======  ======  ======
 Run         Window (ns)          Pins    Internal  Switching  Leakage  Macro   Total
 ==========  ===================  ======  ========  =========  =======  ======  ======
-workload    15,830.0-18,452.0    100%    126.39    17.63      3.35     46.00   193.37
-bist        915.0-2,615.0        100%    121.88    17.44      3.67     46.00   188.99
+workload    15,830.0-18,452.0    100%    126.14    17.45      3.31     46.00   192.90
+bist        915.0-2,615.0        100%    121.86    17.33      3.59     46.00   188.79
 ==========  ===================  ======  ========  =========  =======  ======  ======
 
-Streaming is the peak, 4.4 mW (2.3%) above the BIST run. By cell group:
+Streaming is the peak, 4.1 mW (2.2%) above the BIST run. The split by cell
+group below was read on an earlier build of the routed block (90,606 cells,
+193.37 mW and 188.99 mW), and was not repeated for run 16:
 
 ===================  ========  =====  ==========================================
 Group                workload  bist   Notes
@@ -111,8 +113,8 @@ The report runs on the final netlist and database of the build::
     make power
     make power-fault
 
-On the final netlist the streaming run took 13 minutes and the BIST run 3
-minutes on a loaded machine at 4 threads, and each report under a minute. A
+On the final netlist of run 16 the streaming run took 18 minutes and the
+BIST run 5 minutes at 4 threads, and each report under a minute. A
 run is stopped after 25 minutes.
 
 Until the routed block exists, the placed netlist and database stand in::
