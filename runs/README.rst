@@ -169,6 +169,26 @@ one that recorded them.
      - 0
      - 90,696
      - 12.4%
+   * - 15
+     - ``d8cc350``
+     - kept port buffer on each ``scan_out``
+     - routed
+     - +16.9
+     - 0
+     - +8.2
+     - 0
+     - 90,961
+     - 12.9%
+   * - 16
+     - ``fc83690``
+     - M7 straps 0.632 um wide
+     - routed
+     - +9.2
+     - 0
+     - +8.1
+     - 0
+     - 90,374
+     - 12.2%
 
 Records
 -------
@@ -180,3 +200,5 @@ Records
 * ``05_clock_tree_and_global_route.rst``: run 10, the first clock tree and global route.
 * ``06_routing_and_first_signoff.rst``: runs 11 to 14, routing, the first whole
   sign-off, the power grid mesh and the shift-mode ECO.
+* ``07_signoff.rst``: the whole sign-off of runs 14 and 16, with excerpts of
+  the report.
