@@ -174,8 +174,13 @@ signoff: final report gds gds-fault check-routed-slack handoff
 	signoff run signoff/$(TOP).toml -j $(THREADS)
 
 # CHECKS
+SIGNOFF_EARLY  = signoff run signoff/$(TOP).toml -j $(THREADS) --early $(BUILD)/detail_place.def \
+                 --out build/signoff/early
+SIGNOFF_LAYOUT = signoff run signoff/$(TOP).toml --only placement,macros,grid,size,structure,routing,rebuilt \
+                 --out build/signoff/layout
+
 early: $(BUILD)/detail_place.odb
-	signoff run signoff/$(TOP).toml -j $(THREADS) --early $(BUILD)/detail_place.def --out build/signoff/early
+	$(SIGNOFF_EARLY)
 
 equiv: $(BUILD)/final.odb
 	$(call run_equiv,$(BUILD)/final.v,$(BUILD)/equiv,$(realpath $(BUILD))/stages)

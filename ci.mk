@@ -3,9 +3,19 @@
 # in signoff/pending with its figure.
 CI_OUT := build/signoff
 
-.PHONY: ci ci-model ci-function ci-layout check-slack check-slack-fault
+.PHONY: ci ci-model ci-function ci-layout ci-routed check-slack check-slack-fault
 
-ci: ci-model ci-function sim ci-layout
+# The function's sign-off and the testbench run beside the flow, and the
+# sign-off of the placed and of the routed design beside the flow's own steps.
+# A job in the background is a plain command or a make without flow stages, so
+# two makes never write the same stamp. Its log is printed when it has ended.
+ci: ci-model
+	@mkdir -p $(CI_OUT)
+	@$(MAKE) --no-print-directory ci-function sim > $(CI_OUT)/function.log 2>&1 & job=$$!; \
+	$(MAKE) --no-print-directory ci-layout; status=$$?; \
+	wait $$job || status=1; \
+	echo "== sign-off of the function, and the testbench in the simulator"; \
+	cat $(CI_OUT)/function.log; exit $$status
 
 ci-model:
 	python3 -m pytest -q -p no:cacheprovider tests
@@ -13,9 +23,22 @@ ci-model:
 ci-function:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
 
-ci-layout: place early check-floorplan check-floorplan-fault check-slack check-slack-fault \
-           final report gds gds-fault equiv check-routed-slack check-final check-slvt-fault ci-netsim
-	signoff run signoff/$(TOP).toml --only placement,macros,grid,size,structure,routing,rebuilt --out $(CI_OUT)/layout
+ci-layout: place
+	@mkdir -p $(CI_OUT)
+	@$(SIGNOFF_EARLY) > $(CI_OUT)/early.log 2>&1 & job=$$!; \
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-fault check-slack check-slack-fault \
+	  ci-routed; status=$$?; \
+	wait $$job || status=1; \
+	echo "== early sign-off of the placed design"; \
+	cat $(CI_OUT)/early.log; exit $$status
+
+ci-routed: final report gds
+	@$(SIGNOFF_LAYOUT) > $(CI_OUT)/layout.log 2>&1 & job=$$!; \
+	$(MAKE) --no-print-directory gds-fault equiv check-routed-slack check-final check-slvt-fault \
+	  ci-netsim; status=$$?; \
+	wait $$job || status=1; \
+	echo "== sign-off of the routed design"; \
+	cat $(CI_OUT)/layout.log; exit $$status
 
 check-slack: $(BUILD)/reports/place_timing.txt
 	python3 scripts/check_slack.py $< signoff/pending
