@@ -100,11 +100,24 @@ LVS                            pass        pass
 The run took 76 minutes at six jobs. It wrote its figures to
 ``runs/signoff.csv``, against which later runs compare.
 
+DRC on other windows
+--------------------
+
+The sign-off's DRC runs its deck on 130 of the die's 650 windows, drawn at
+random. Two more draws were run on the same GDS of run 16 with
+``signoff run --only drc --seed 2`` and ``--seed 3``. Both passed, with no
+marker in a judged rule::
+
+  PASS  drc          3 of 3 items passed, 1723 s
+        note: 100782 markers lie in 15 rules that stock blocks break too, and are not judged
+  PASS  drc          3 of 3 items passed, 1719 s
+        note: 100139 markers lie in 16 rules that stock blocks break too, and are not judged
+
 Not checked
 -----------
 
-* The DRC deck runs on 130 of the die's 650 windows of 10 um, drawn at
-  random; the other windows were not checked.
+* The DRC deck ran on three draws of 130 of the die's 650 windows of 10 um.
+  The draws may overlap, and windows outside them were not checked.
 * The fakeram macros have no layout in the kit. DRC and LVS take them as
   black boxes with their LEF pins.
 * Power and IR drop take the fakeram power from Liberty and the locked
