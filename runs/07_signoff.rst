@@ -105,7 +105,7 @@ Release run
 
 A second whole run on the same build, ``signoff run --release`` at commit
 ``e413bcf``, applied the release bars and compared its figures with
-``runs/signoff.csv``. It passed too, in 70 minutes at six jobs::
+``runs/signoff.csv``. It passed too, in 68 minutes at six jobs::
 
   PASS  record       17 of 17 items passed, 0 s
   SIGNOFF PASS suhl_sde: 31 passed; not applicable: frozen, antenna, levels
