@@ -253,17 +253,25 @@ filter outputs of the two columns:
 * Divide: restoring, 16 steps. ``r = num``; each step doubles ``r`` (19 bits),
   and if ``r >= den`` subtracts ``den`` and emits 1, else emits 0. The first step
   gives the quotient's MSB. ``q`` is 16 bits; ``num = den`` gives ``q = 65535``.
-* Arctangent: ``t = ATAN[q >> 6]`` where ``ATAN[i] = round(atan((i + 0.5) / 1024)
-  * 4096 / pi)``, 1,024 entries of 11 bits (values 1 to 1,024). The angle unit
-  is ``pi/4096``.
-* Quadrant: if ``swap``, ``t = 2048 - t``. If ``Re < 0``, ``t = 4096 - t``. If
-  ``Im < 0``, ``t = -t``. ``t`` is in ``[-4095, 4095]`` (13 bits signed).
-* Scale: ``disp = 16 * (b + 8*k) + ((t + 32) >>> 6)``. One pixel of
-  disparity is a phase of ``pi/4``, so the residual is ``t / 64`` in 1/16 pixel
-  and lies within ±64.
-* Magnitude of ``QL * conj(QR)``: ``M = den + ((den * MAG[q >> 6]) >> 10)``
-  where ``MAG[i] = round(1024 * sqrt(1 + ((i + 0.5)/1024)^2)) - 1024`` (0 to 424).
-  When ``Re = Im = 0`` (``den`` forced to 1), ``M = 0``.
+* Tables, sampled at the end points of the 1,024 segments of ``[0, 1]``:
+  ``ATAN[i] = round(atan(i/1024) * 4096/pi)`` (values 0 to 1,024, 11 bits) and
+  ``MAG[i] = round(1024 * sqrt(1 + (i/1024)^2)) - 1024`` (values 0 to 424,
+  9 bits), for ``i = 0`` to ``1,024``, 1,025 entries each. Adjacent ``ATAN``
+  entries differ by 0, 1 or 2 and adjacent ``MAG`` entries by 0 or 1.
+* Interpolation: ``i = q >> 6`` (``q[15:6]``) and ``f = q & 63`` (``q[5:0]``).
+  ``A = 64*ATAN[i] + f*(ATAN[i+1] - ATAN[i])`` and
+  ``G = 64*MAG[i] + f*(MAG[i+1] - MAG[i])``. Both keep their six fraction bits:
+  ``A`` is in units of ``pi/262144`` (0 to 65,535) and ``G`` in units of 1/65536
+  (0 to 27,135). Every quotient bit reaches the result through ``A`` and ``G``.
+* Quadrant: if ``swap``, ``A = 131072 - A``. If ``Re < 0``, ``A = 262144 - A``.
+  If ``Im < 0``, ``A = -A``. ``A`` is in ``[-262143, 262144]``, that is
+  ``(-pi, pi]``, 20 bits signed; ``A = 262144`` (``pi``) when ``Im = 0`` and
+  ``Re < 0``.
+* Scale, the one rounding of the angle: ``disp = 16 * (b + 8*k) + ((A + 2048)
+  >>> 12)``. One pixel of disparity is a phase of ``pi/4``, so the residual is
+  ``A / 4096`` in 1/16 pixel and lies within ±64.
+* Magnitude of ``QL * conj(QR)``: ``M = den + ((den * G) >> 16)``. When
+  ``Re = Im = 0`` (``den`` forced to 1), ``M = 0``.
 * Match score: ``score = max(0, rhoL2 + rhoR2 - 2*M)``, which estimates
   ``(rhoL - rhoR)^2``. It does not depend on the measured phase, which is what
   the lane is meant to measure.
