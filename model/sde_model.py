@@ -14,7 +14,7 @@ HALF_WINDOW = 4
 TAPS = 8
 DIVIDER_STEPS = 16
 CONFIDENCE_STEPS = 8
-TABLE_SHIFT = 6
+FRACTION_BITS = 6    # q[5:0], between two table entries
 VALUE_LIMIT = 255
 PHASE_SLOPE = 362
 
@@ -65,10 +65,8 @@ def _reciprocals():
 
 RECIPROCAL = _reciprocals()    # [nr, nc], 45 entries used
 
-ATAN = np.array([round_half_away(math.atan((i + 0.5) / 1024) * 4096 / math.pi) for i in range(1024)],
-                dtype=np.int64)
-MAG = np.array([round_half_away(1024 * math.sqrt(1 + ((i + 0.5) / 1024) ** 2)) - 1024 for i in range(1024)],
-               dtype=np.int64)
+ATAN = np.array([round_half_away(math.atan(i / 1024) * 4096 / math.pi) for i in range(1025)], dtype=np.int64)
+MAG = np.array([round_half_away(1024 * math.sqrt(1 + (i / 1024) ** 2)) - 1024 for i in range(1025)], dtype=np.int64)
 
 
 # REGISTER CLAMPS
@@ -227,25 +225,34 @@ def divide(num, den):
     return restoring_divide(num, den, DIVIDER_STEPS)
 
 
+def interpolate(table, q):
+    """Table value at q / 65536 with six fraction bits, on the line from entry q >> 6 to the next."""
+    q = np.asarray(q, dtype=np.int64)
+    index = q >> FRACTION_BITS
+    fraction = q & ((1 << FRACTION_BITS) - 1)
+    return (table[index] << FRACTION_BITS) + fraction * (table[index + 1] - table[index])
+
+
 def arctangent(q):
-    return ATAN[np.asarray(q, dtype=np.int64) >> TABLE_SHIFT]
+    """First-octant angle in units of pi/262144."""
+    return interpolate(ATAN, q)
 
 
-def quadrant(t, swap, re, im):
-    t = np.asarray(t, dtype=np.int64)
-    t = np.where(swap, 2048 - t, t)
-    t = np.where(np.asarray(re) < 0, 4096 - t, t)
-    return np.where(np.asarray(im) < 0, -t, t)
+def quadrant(angle, swap, re, im):
+    angle = np.asarray(angle, dtype=np.int64)
+    angle = np.where(swap, 131072 - angle, angle)
+    angle = np.where(np.asarray(re) < 0, 262144 - angle, angle)
+    return np.where(np.asarray(im) < 0, -angle, angle)
 
 
-def scale(t, offset_pixels):
+def scale(angle, offset_pixels):
     """Disparity in 1/16 pixel for a lane whose right column is offset_pixels to the left."""
-    return 16 * np.asarray(offset_pixels, dtype=np.int64) + ((np.asarray(t, dtype=np.int64) + 32) >> 6)
+    return 16 * np.asarray(offset_pixels, dtype=np.int64) + ((np.asarray(angle, dtype=np.int64) + 2048) >> 12)
 
 
 def magnitude(den, q, re, im):
     den = np.asarray(den, dtype=np.int64)
-    m = den + ((den * MAG[np.asarray(q, dtype=np.int64) >> TABLE_SHIFT]) >> 10)
+    m = den + ((den * interpolate(MAG, q)) >> 16)
     empty = (np.asarray(re) == 0) & (np.asarray(im) == 0)
     return np.where(empty, 0, m)
 
@@ -260,12 +267,12 @@ def lane(cl, sl, rho2l, rell, cr, sr, rho2r, relr, valid, offset_pixels):
     re, im = lane_products(cl, sl, cr, sr)
     num, den, swap = fold(re, im)
     q = divide(num, den)
-    angle = arctangent(q)
-    t = quadrant(angle, swap, re, im)
+    octant = arctangent(q)
+    angle = quadrant(octant, swap, re, im)
     m = magnitude(den, q, re, im)
     total = np.asarray(rho2l, dtype=np.int64) + np.asarray(rho2r, dtype=np.int64)
-    return {"re": re, "im": im, "num": num, "den": den, "swap": swap, "q": q, "atan": angle, "t": t,
-            "disp": scale(t, offset_pixels), "m": m, "score": match_score(rho2l, rho2r, m), "total": total,
+    return {"re": re, "im": im, "num": num, "den": den, "swap": swap, "q": q, "atan": octant, "angle": angle,
+            "disp": scale(angle, offset_pixels), "m": m, "score": match_score(rho2l, rho2r, m), "total": total,
             "reliable": np.asarray(valid) & np.asarray(rell) & np.asarray(relr)}
 
 

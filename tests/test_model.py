@@ -63,10 +63,10 @@ def test_reciprocal_table():
 
 
 def test_arctangent_and_magnitude_end_values():
-    assert len(model.ATAN) == 1024 and len(model.MAG) == 1024
-    assert model.ATAN[0] == 1 and model.ATAN[1023] == 1024
-    assert model.MAG[0] == 0 and model.MAG[1023] == 424
-    assert np.all(np.diff(model.ATAN) >= 0) and np.all(np.diff(model.MAG) >= 0)
+    assert len(model.ATAN) == 1025 and len(model.MAG) == 1025
+    assert model.ATAN[0] == 0 and model.ATAN[1024] == 1024
+    assert model.MAG[0] == 0 and model.MAG[1024] == 424
+    assert set(np.diff(model.ATAN).tolist()) == {0, 1, 2} and set(np.diff(model.MAG).tolist()) == {0, 1}
     assert model.ATAN.max() < 2 ** 11 and model.MAG.max() < 2 ** 9
 
 
@@ -98,11 +98,11 @@ def test_angle_follows_atan2_around_the_circle():
     im = np.rint(60000 * np.sin(angle)).astype(np.int64)
     num, den, swap = model.fold(re, im)
     q = model.divide(num, den)
-    t = model.quadrant(model.arctangent(q), swap, re, im)
-    exact = np.arctan2(im, re) * 4096 / math.pi
-    wrapped = (t - exact + 4096) % 8192 - 4096
-    assert np.abs(wrapped).max() <= 3
-    assert t.min() >= -4096 and t.max() <= 4096
+    angle = model.quadrant(model.arctangent(q), swap, re, im)
+    exact = np.arctan2(im, re) * 262144 / math.pi
+    wrapped = (angle - exact + 262144) % 524288 - 262144
+    assert np.abs(wrapped).max() <= 34
+    assert angle.min() >= -262144 and angle.max() <= 262144
 
 
 def test_magnitude_estimates_modulus():
@@ -116,8 +116,10 @@ def test_magnitude_estimates_modulus():
 
 
 def test_residual_scale_limits():
-    assert model.scale(4096, 0) == 64
-    assert model.scale(-4096, 0) == -64
+    assert model.scale(262144, 0) == 64
+    assert model.scale(-262144, 0) == -64
+    assert model.scale(2047, 0) == 0 and model.scale(2048, 0) == 1
+    assert model.scale(-2048, 0) == 0 and model.scale(-2049, 0) == -1
     assert model.scale(0, 8) == 128
 
 
@@ -188,7 +190,7 @@ def test_saturated_filters_stay_within_the_stated_widths():
         assert np.abs(eye["n"]).max() < 2 ** 18
     for result in stages["lanes"]:
         assert np.abs(result["re"]).max() < 2 ** 18 and np.abs(result["im"]).max() < 2 ** 18
-        assert np.abs(result["t"]).max() <= 4096
+        assert np.abs(result["angle"]).max() <= 262144
 
 
 def test_filter_output_rounding_and_saturation():
@@ -401,16 +403,19 @@ def literal_frame(left, right, width_words, base_words, tau, lanes):
                 swap = abs(im) > abs(re)
                 num, den = (abs(re), abs(im)) if swap else (abs(im), abs(re))
                 q = literal_divide(num, max(den, 1), 16)
-                t = math.floor(math.atan((q // 64 + 0.5) / 1024) * 4096 / math.pi + 0.5)
-                t = 2048 - t if swap else t
-                t = 4096 - t if re < 0 else t
-                t = -t if im < 0 else t
-                mag = math.floor(1024 * math.sqrt(1 + ((q // 64 + 0.5) / 1024) ** 2) + 0.5) - 1024
-                m = den + ((den * mag) >> 10) if den else 0
+                i, f = q // 64, q % 64
+                atan = [math.floor(math.atan(j / 1024) * 4096 / math.pi + 0.5) for j in (i, i + 1)]
+                mag = [math.floor(1024 * math.sqrt(1 + (j / 1024) ** 2) + 0.5) - 1024 for j in (i, i + 1)]
+                a = 64 * atan[0] + f * (atan[1] - atan[0])
+                a = 131072 - a if swap else a
+                a = 262144 - a if re < 0 else a
+                a = -a if im < 0 else a
+                g = 64 * mag[0] + f * (mag[1] - mag[0])
+                m = den + ((den * g) >> 16) if den else 0
                 total = rho2l[y][x] + rho2r[y][xr]
                 score = max(0, total - 2 * m)
                 if rell[y][x] and relr[y][xr] and (kept is None or score < kept[1]):
-                    kept = (lane, score, 16 * (base + 8 * lane) + ((t + 32) >> 6), total)
+                    kept = (lane, score, 16 * (base + 8 * lane) + ((a + 2048) >> 12), total)
 
             word = (x == 0 and y == 0) << 28 | (x == width - 1 and y == len(left) - 1) << 29 | (x == width - 1) << 30
             if kept is not None:
