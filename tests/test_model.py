@@ -1,3 +1,4 @@
+import itertools
 import math
 import subprocess
 import sys
@@ -41,6 +42,24 @@ def selection(stages, base_words=0):
     lanes = interior(stages["index"], base_words)[reliable]
     disp = interior(stages["disp"], base_words)[reliable] / 16
     return lanes, disp, reliable.mean()
+
+
+def single_lane(cl, sl, cr, sr):
+    result = model.lane(cl, sl, cl * cl + sl * sl, True, cr, sr, cr * cr + sr * sr, True, True, 0)
+    return {name: int(value) for name, value in result.items()}
+
+
+OCTANTS = list(itertools.product((False, True), (1, -1), (1, -1)))    # swap, sign of Re, sign of Im
+
+# The former 10-bit lookup: midpoint table, no fraction bits, angle in pi/4096.
+MIDPOINT_ATAN = np.array([model.round_half_away(math.atan((i + 0.5) / 1024) * 4096 / math.pi) for i in range(1024)])
+
+
+def midpoint_angle(q, swap, re, im):
+    t = MIDPOINT_ATAN[np.asarray(q) >> 6]
+    t = np.where(swap, 2048 - t, t)
+    t = np.where(np.asarray(re) < 0, 4096 - t, t)
+    return np.where(np.asarray(im) < 0, -t, t)
 
 
 # TABLES
@@ -121,6 +140,108 @@ def test_residual_scale_limits():
     assert model.scale(2047, 0) == 0 and model.scale(2048, 0) == 1
     assert model.scale(-2048, 0) == 0 and model.scale(-2049, 0) == -1
     assert model.scale(0, 8) == 128
+
+
+def test_angle_is_rounded_once_in_the_scale():
+    result = single_lane(255, 0, 41, 1)
+    q = result["q"]
+    assert (q, q >> 6, q & 63) == (1598, 24, 62)
+    assert result["angle"] == 64 * 31 + 62 and result["disp"] == 0
+
+    # exact angle 31.79 units of pi/4096, below the step at 32
+    exact = math.atan2(result["im"], result["re"]) * 4096 / math.pi
+    assert round(exact, 2) == 31.79 and round(exact / 64) == 0
+
+    # rounding to whole units first reaches 32 and moves the residual to 1
+    whole = (result["angle"] + 32) >> 6
+    assert whole == 32 and (whole + 32) >> 6 == 1
+
+
+def test_end_point_tables_carry_no_half_step_bias():
+    result = single_lane(255, 0, 49, 11)
+    q = result["q"]
+    assert (q, q >> 6, q & 63) == (14712, 229, 56)
+    assert result["disp"] == 4
+
+    exact = math.atan2(result["im"], result["re"]) * 4096 / math.pi
+    assert round(exact, 2) == 287.92 and round(exact / 64) == 4
+
+    # the same interpolation on midpoint samples lands on the far side of the step
+    lower, upper = (model.round_half_away(math.atan((i + 0.5) / 1024) * 4096 / math.pi) for i in (229, 230))
+    assert (64 * lower + 56 * (upper - lower) + 2048) >> 12 == 5
+
+
+def test_quotient_end_points():
+    # q = 0 on the positive and on the negative real axis
+    ahead = single_lane(100, 0, 100, 0)
+    behind = single_lane(100, 0, -100, 0)
+    assert ahead["q"] == behind["q"] == 0
+    assert (ahead["angle"], ahead["disp"]) == (0, 0)
+    assert (behind["angle"], behind["disp"]) == (262144, 64)
+
+    # num = den on each diagonal
+    diagonals = {(1, 1): (65535, 16), (-1, 1): (196609, 48), (-1, -1): (-196609, -48), (1, -1): (-65535, -16)}
+    for (re_sign, im_sign), (angle, residual) in diagonals.items():
+        result = single_lane(100, 0, 100 * re_sign, 100 * im_sign)
+        q = result["q"]
+        assert (q, q >> 6, q & 63) == (65535, 1023, 63)
+        assert not result["swap"]
+        assert (result["angle"], result["disp"]) == (angle, residual)
+        assert result["m"] == 10000 + ((10000 * 27135) >> 16)
+
+
+def test_every_low_quotient_bit_reaches_a_lane_result():
+    q = np.arange(65536)
+    for bit in range(6):
+        flipped = q ^ (1 << bit)
+        disp_moves = 0
+        for swap, re, im in OCTANTS:
+            disp = model.scale(model.quadrant(model.arctangent(q), swap, re, im), 0)
+            disp_flipped = model.scale(model.quadrant(model.arctangent(flipped), swap, re, im), 0)
+            disp_moves += np.count_nonzero(disp != disp_flipped)
+        assert disp_moves > 0, bit
+
+        # den of 90,000 keeps M below rhoL * rhoR, so the score is not clamped to 0
+        score = model.match_score(130050, 130050, model.magnitude(90000, q, 1, 1))
+        score_flipped = model.match_score(130050, 130050, model.magnitude(90000, flipped, 1, 1))
+        assert score.min() > 0
+        assert np.any(score != score_flipped), bit
+
+
+def test_ten_bit_lookup_moves_results_by_one_step():
+    q = np.arange(65536)
+    moved = 0
+    for swap, re, im in OCTANTS:
+        disp = model.scale(model.quadrant(model.arctangent(q), swap, re, im), 0)
+        former = (midpoint_angle(q, swap, re, im) + 32) >> 6
+        assert np.abs(disp - former).max() <= 1
+        moved += np.count_nonzero(disp != former)
+    assert moved == 3808    # of 524,288, 0.73%
+
+
+def test_interpolation_errs_less_than_the_midpoint_lookup():
+    angle = np.linspace(-math.pi, math.pi, 400001)
+    re = np.rint(60000 * np.cos(angle)).astype(np.int64)
+    im = np.rint(60000 * np.sin(angle)).astype(np.int64)
+    num, den, swap = model.fold(re, im)
+    q = model.divide(num, den)
+    exact = np.arctan2(im, re) * 262144 / math.pi
+
+    def error(value):
+        return np.abs((value - exact + 262144) % 524288 - 262144)
+
+    interpolated = model.quadrant(model.arctangent(q), swap, re, im)
+    former = 64 * midpoint_angle(q, swap, re, im)
+    assert 2 * error(interpolated).max() < error(former).max()
+
+    # disparity off the step nearest to the exact angle
+    interpolated_error = error(4096 * model.scale(interpolated, 0))
+    former_error = error(4096 * ((former + 2048) >> 12))
+    assert 2 * np.count_nonzero(interpolated_error > 2048) < np.count_nonzero(former_error > 2048)
+
+    # The interpolation is not closer at every point, because table rounding still leaves a few results
+    # one step farther out than the lookup.
+    assert np.count_nonzero(interpolated_error > former_error) == 624
 
 
 def test_ties_keep_the_lower_lane():
