@@ -114,7 +114,8 @@ rows S1 to S5 from the second.
        lane 1,600, so 32 pixels were reported for 4.
      - high
      - The score is ``rhoL2 + rhoR2 - 2*|QL*conj(QR)|``, with the magnitude from the
-       divider's quotient and a 1,024-entry table, so the phase does not enter it.
+       divider's quotient and an interpolated table (row D2), so the phase does not
+       enter it.
      - model test of the failing case, bench run ``shifts``
    * - S2
      - With forcing gates only, a TAP flop that powered up at 1 kept its value after
@@ -145,3 +146,71 @@ rows S1 to S5 from the second.
      - medium
      - Lane ``k`` is valid only when ``x - b - 8k >= 0``.
      - bench runs ``shifts`` and ``gaps`` (bit-exact against the model)
+
+Divider change
+--------------
+
+The change of the lane divider from 10 to 16 stages was reviewed on the same
+terms. Angles below are in units of ``pi/4096``, and an octant is the fold's
+``swap`` with the signs of ``Re`` and ``Im``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The reason given for 10 stages does not hold. The disparity steps where the
+       angle crosses an odd multiple of 32 units, and each of these crossings lies
+       inside one table segment, so the low quotient bits decide on which side the
+       result falls. Over all 524,288 pairs of quotient and octant, 3,808 results
+       (0.73%) move by 1/16 pixel.
+     - high
+     - The divider builds all 16 stages, and every quotient bit reaches the result.
+     - model tests ``test_ten_bit_lookup_moves_results_by_one_step`` and
+       ``test_every_low_quotient_bit_reaches_a_lane_result``
+   * - D2
+     - Interpolating and then rounding the angle to whole units reads only
+       ``q[5:4]``, because adjacent table entries differ by 0, 1 or 2, so synthesis
+       removes the last four stages again. With ``CL = 255``, ``SL = 0``,
+       ``CR = 41`` and ``SR = 1`` the quotient is 1,598 (entry 24, fraction 62) and
+       the exact angle 31.79 units, a residual of 0, but the angle rounded to 32
+       units gives 1.
+     - high
+     - The angle keeps six fraction bits through the quadrant restore and the scale
+       and is rounded once. The magnitude keeps the fraction of its table value
+       too.
+     - model tests ``test_angle_is_rounded_once_in_the_scale`` and
+       ``test_every_low_quotient_bit_reaches_a_lane_result``
+   * - D3
+     - Tables sampled at the midpoints (``(i + 0.5)/1024``) bias the interpolation
+       by half a step. With ``CL = 255``, ``SL = 0``, ``CR = 49`` and ``SR = 11``
+       the quotient is 14,712 (entry 229, fraction 56) and the exact angle 287.92
+       units, a residual of 4, but midpoint samples give 5.
+     - medium
+     - Both tables are sampled at the end points, 1,025 entries each. The angle
+       width is restated, because the angle reaches 4,096 units when ``Im = 0``
+       and ``Re < 0``, which 13 bits signed do not hold.
+     - model tests ``test_end_point_tables_carry_no_half_step_bias``,
+       ``test_quotient_end_points`` and
+       ``test_interpolation_errs_less_than_the_midpoint_lookup``
+   * - D4
+     - The lane depth was a constant kept by hand. With the lane made deeper and
+       the constant left as it was, word ``x`` carries column ``x - 8`` and the
+       last 8 results of each row are lost.
+     - medium
+     - The depth is derived from the lane's parameters and asserted.
+     - assertion on the lane depth in the RTL (``sde_lane``), bench runs
+       bit-exact
+   * - D5
+     - The floorplan stage sized the die from each synthesis, so 700 to 900 um2
+       more cells would move the frozen outline.
+     - medium
+     - The outline stays as frozen, held by a locked goal on ``die_area_um2``,
+       which the floorplan stage reads. The floorplan check reports the start
+       utilisation in the frozen outline.
+     - sign-off goal on ``die_area_um2``, floorplan check
