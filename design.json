@@ -17,6 +17,7 @@
     "rtl/sde_reliab.sv",
     "rtl/sde_eye.sv",
     "rtl/sde_filters.sv",
+    "rtl/sde_lane_pkg.sv",
     "rtl/sde_divider.sv",
     "rtl/sde_atan_rom.sv",
     "rtl/sde_mag_rom.sv",

@@ -204,13 +204,14 @@ terms. Angles below are in units of ``pi/4096``, and an octant is the fold's
        last 8 results of each row are lost.
      - medium
      - The depth is derived from the lane's parameters and asserted.
-     - assertion on the lane depth in the RTL (``sde_lane``), bench runs
-       bit-exact
+     - the assertion in the lanes unit that lane 0's reliable bit arrives
+       ``LANE_STAGES`` edges after its inputs (seen to fire with the constant one
+       short), and the twelve bench runs bit-exact
    * - D5
      - The floorplan stage sized the die from each synthesis, so 700 to 900 um2
        more cells would move the frozen outline.
      - medium
-     - The outline stays as frozen, held by a locked goal on ``die_area_um2``,
-       which the floorplan stage reads. The floorplan check reports the start
-       utilisation in the frozen outline.
+     - The floorplan stage places every netlist in the outline frozen at RTL
+       freeze, and a locked goal on ``die_area_um2`` holds it. The floorplan check
+       holds the die to that outline and reports the start utilisation in it.
      - sign-off goal on ``die_area_um2``, floorplan check

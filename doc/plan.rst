@@ -264,9 +264,10 @@ filter outputs of the two columns:
   ``A`` is in units of ``pi/262144`` (0 to 65,535) and ``G`` in units of 1/65536
   (0 to 27,135). Every quotient bit reaches the result through ``A`` and ``G``.
 * Quadrant: if ``swap``, ``A = 131072 - A``. If ``Re < 0``, ``A = 262144 - A``.
-  If ``Im < 0``, ``A = -A``. ``A`` is in ``[-262143, 262144]``, that is
-  ``(-pi, pi]``, 20 bits signed; ``A = 262144`` (``pi``) when ``Im = 0`` and
-  ``Re < 0``.
+  If ``Im < 0``, ``A = -A``. ``A`` is in ``[-262144, 262144]``, 20 bits
+  signed. Both ends are reached where ``q = 0`` and ``Re < 0``, ``+pi`` with
+  ``Im >= 0`` and ``-pi`` with a small negative ``Im`` (``Re = -129,032``,
+  ``Im = -1``), so 13 bits signed would not hold the angle in whole units.
 * Scale, the one rounding of the angle: ``disp = 16 * (b + 8*k) + ((A + 2048)
   >>> 12)``. One pixel of disparity is a phase of ``pi/4``, so the residual is
   ``A / 4096`` in 1/16 pixel and lies within ±64.
@@ -351,16 +352,34 @@ advance one register per lane, so each lane sees only its neighbours. The
 arctangent and magnitude tables are logic. The selector's best-so-far result
 travels with the lanes.
 
-The divider gives one quotient bit per stage. Its steps are non-restoring: a
-stage adds or subtracts ``den`` by the sign of the partial remainder, which the
-previous stage registered, so no select follows the 19-bit adder. The quotient
-bits equal those of the restoring definition above. It has 10 stages, for
-``q[15:6]``, the bits that the tables read. The requirements ask for a 16-bit quotient in 16 stages, but the six low
-bits would reach no result: one table step is at most 1.3 angle units, against
-64 units for one LSB of the disparity. Six more stages per lane would only be
-removed again by synthesis as unread logic, so we do not build them. ``Re`` and
-``Im`` are held as 18-bit magnitudes with a sign, because ``|Re|`` and ``|Im|``
-are at most 130,050.
+The divider gives one quotient bit per stage, 16 stages for ``q[15:0]``. Its
+steps are non-restoring: a stage adds or subtracts ``den`` by the sign of the
+partial remainder, which the previous stage registered, so no select follows
+the 19-bit adder. The quotient bits equal those of the restoring definition
+above. ``Re`` and ``Im`` are held as 18-bit magnitudes with a sign, because
+``|Re|`` and ``|Im|`` are at most 130,050.
+
+Each table is a two-level lookup of logic (a base per 16 entries and an offset)
+that also gives the rise to the next entry. A rise of 0, 1 or 2 makes
+``f * (T[i+1] - T[i])`` a shift of ``f``, which joins the sum of base and offset,
+so the interpolation adds no stage. The quadrant restore and the rounding
+constant fold into one offset and one add on the 20-bit angle. The magnitude
+product ``den * G`` is formed from three 17 x 5-bit products and summed in two
+adds, so no stage is deeper than a divider step.
+
+========================  ======  ==========================================
+Lane stage                Edges   Work
+========================  ======  ==========================================
+products                  3       partial products, ``Re`` and ``Im``, absolute values
+fold                      1       octant fold, ``den`` forced to 1
+divider                   16      one quotient bit an edge
+tables                    3       index copies, lookup, interpolation
+score                     4       quadrant and magnitude products, two sums, score
+========================  ======  ==========================================
+
+The lane is 27 edges deep. The depth is derived from these stage counts in the
+RTL (``LANE_STAGES``), which delays the tags beside the lanes, and an assertion
+in the lanes unit holds the lanes to it in every simulation.
 
 Output FIFO
 ~~~~~~~~~~~

@@ -1,5 +1,7 @@
 // One disparity lane: phase difference, octant fold, division, table lookup and match score.
-module sde_lane (
+module sde_lane
+  import sde_lane_pkg::*;
+(
   input  logic               clk,
 
   // LEFT EYE HOP
@@ -112,14 +114,13 @@ module sde_lane (
   end
 
   // DIVIDER
-  // Only q >> 6 reaches the tables, so the ten high quotient bits are all that is built.
-  logic [9:0]  quotient;
-  logic [16:0] quotient_den;
-  logic [22:0] quotient_side;
+  logic [DIVIDER_STEPS-1:0] quotient;
+  logic [16:0]              quotient_den;
+  logic [22:0]              quotient_side;
 
   sde_divider #(
     .WIDTH    (17),
-    .STEPS    (10),
+    .STEPS    (DIVIDER_STEPS),
     .SIDE     (23),
     .PASS_DEN (1)
   ) u_divider (
@@ -133,116 +134,131 @@ module sde_lane (
   );
 
   // TABLE LOOKUP
-  // Each table registers its index, looks up a segment base and an offset, and
-  // adds them in a third stage. The divisor and the side fields wait alongside.
-  logic [10:0] angle;
-  logic [8:0]  mag;
-  logic [16:0] mag_den_15;
-  logic [16:0] mag_den_16;
+  // q[15:6] picks the entry and q[5:0] interpolates towards the next one. The
+  // divisor and the side fields wait alongside.
+  logic [16:0] angle;                              // pi/262144
+  logic [14:0] mag;                                // 1/65536
+  logic [16:0] mag_den_21;
+  logic [16:0] mag_den_22;
   logic [16:0] mag_den;
-  logic [21:0] side_15;
-  logic [21:0] side_16;
-  logic [21:0] side_17;
+  logic [21:0] side_21;
+  logic [21:0] side_22;
+  logic [21:0] side_23;
 
   sde_atan_rom u_atan_rom (
-    .clk   (clk),
-    .index (quotient),
-    .value (angle)
+    .clk      (clk),
+    .index    (quotient[15:6]),
+    .fraction (quotient[5:0]),
+    .value    (angle)
   );
 
   sde_mag_rom u_mag_rom (
-    .clk   (clk),
-    .index (quotient),
-    .value (mag)
+    .clk      (clk),
+    .index    (quotient[15:6]),
+    .fraction (quotient[5:0]),
+    .value    (mag)
   );
 
   // Both products zero forces den to 1 for the divider, but M must be 0 there.
   always_ff @(posedge clk) begin
-    mag_den_15 <= quotient_side[0] ? '0 : quotient_den;
-    side_15    <= quotient_side[22:1];
-    mag_den_16 <= mag_den_15;
-    side_16    <= side_15;
-    mag_den    <= mag_den_16;
-    side_17    <= side_16;
+    mag_den_21 <= quotient_side[0] ? '0 : quotient_den;
+    side_21    <= quotient_side[22:1];
+    mag_den_22 <= mag_den_21;
+    side_22    <= side_21;
+    mag_den    <= mag_den_22;
+    side_23    <= side_22;
   end
 
   // QUADRANT AND MAGNITUDE PRODUCTS
-  logic [17:0]        sum_17;
-  logic               reliable_17;
-  logic               swap_17;
-  logic               real_neg_17;
-  logic               imag_neg_17;
+  logic [17:0]        sum_23;
+  logic               reliable_23;
+  logic               swap_23;
+  logic               real_neg_23;
+  logic               imag_neg_23;
   logic               angle_negate;
-  logic signed [13:0] angle_offset;
-  logic signed [13:0] angle_rounded;
-  logic [20:0]        mag_high;
+  logic signed [19:0] angle_offset;
+  logic signed [19:0] angle_rounded;
   logic [21:0]        mag_low_full;
+  logic [21:0]        mag_high;
+  logic [21:0]        mag_middle;
   logic [16:0]        mag_low;
   logic signed [18:0] margin;
-  logic [17:0]        sum_18;
-  logic               reliable_18;
-  logic signed [7:0]  residual_18;
+  logic [17:0]        sum_24;
+  logic               reliable_24;
+  logic signed [7:0]  residual_24;
 
-  assign {sum_17, reliable_17, swap_17, real_neg_17, imag_neg_17} = side_17;
+  assign {sum_23, reliable_23, swap_23, real_neg_23, imag_neg_23} = side_23;
 
-  // The quadrant restore and the rounding constant 32 fold into one offset and one add.
-  assign angle_negate = swap_17 ^ real_neg_17 ^ imag_neg_17;
+  // The quadrant restore and the rounding constant 2048 fold into one offset and one add.
+  assign angle_negate = swap_23 ^ real_neg_23 ^ imag_neg_23;
 
   always_comb begin
-    case ({swap_17, real_neg_17, imag_neg_17})
-      3'b000:  angle_offset = 14'sd32;
-      3'b001:  angle_offset = 14'sd32;
-      3'b010:  angle_offset = 14'sd4128;
-      3'b011:  angle_offset = -14'sd4064;
-      3'b100:  angle_offset = 14'sd2080;
-      3'b101:  angle_offset = -14'sd2016;
-      3'b110:  angle_offset = 14'sd2080;
-      default: angle_offset = -14'sd2016;
+    case ({swap_23, real_neg_23, imag_neg_23})
+      3'b000:  angle_offset = 20'sd2048;
+      3'b001:  angle_offset = 20'sd2048;
+      3'b010:  angle_offset = 20'sd264192;
+      3'b011:  angle_offset = -20'sd260096;
+      3'b100:  angle_offset = 20'sd133120;
+      3'b101:  angle_offset = -20'sd129024;
+      3'b110:  angle_offset = 20'sd133120;
+      default: angle_offset = -20'sd129024;
     endcase
   end
 
-  assign mag_low_full = mag_den * mag[4:0];
-
   assign angle_rounded = angle_offset + (angle_negate ? -$signed({3'b000, angle}) : $signed({3'b000, angle}));
+  assign mag_low_full  = mag_den * mag[4:0];
 
   always_ff @(posedge clk) begin
-    mag_high    <= mag_den * mag[8:5];
+    mag_high    <= mag_den * mag[14:10];
+    mag_middle  <= mag_den * mag[9:5];
     mag_low     <= mag_low_full[21:5];
-    margin      <= $signed({1'b0, sum_17}) - $signed({1'b0, mag_den, 1'b0});
-    sum_18      <= sum_17;
-    reliable_18 <= reliable_17;
-    residual_18 <= angle_rounded[13:6];
+    margin      <= $signed({1'b0, sum_23}) - $signed({1'b0, mag_den, 1'b0});
+    sum_24      <= sum_23;
+    reliable_24 <= reliable_23;
+    residual_24 <= angle_rounded[19:12];
   end
 
   // MAGNITUDE SUM
-  logic [21:0]        mag_product;
+  // den * G / 32 in two adds, then the shift by 11 bits that completes >> 16.
+  logic [26:0]        mag_upper;
+  logic [16:0]        mag_low_25;
+  logic [26:0]        mag_product;
   logic [15:0]        mag_scaled;
-  logic signed [18:0] margin_19;
-  logic [17:0]        sum_19;
-  logic               reliable_19;
-  logic signed [7:0]  residual_19;
+  logic signed [18:0] margin_25;
+  logic signed [18:0] margin_26;
+  logic [17:0]        sum_25;
+  logic [17:0]        sum_26;
+  logic               reliable_25;
+  logic               reliable_26;
+  logic signed [7:0]  residual_25;
+  logic signed [7:0]  residual_26;
 
-  // The low five bits of the second product cannot carry into bit 10, so they are not registered.
-  assign mag_product = {1'b0, mag_high} + {5'd0, mag_low};
+  assign mag_product = mag_upper + 27'(mag_low_25);
 
   always_ff @(posedge clk) begin
-    mag_scaled  <= mag_product[20:5];
-    margin_19   <= margin;
-    sum_19      <= sum_18;
-    reliable_19 <= reliable_18;
-    residual_19 <= residual_18;
+    mag_upper   <= {mag_high, 5'd0} + 27'(mag_middle);
+    mag_low_25  <= mag_low;
+    margin_25   <= margin;
+    sum_25      <= sum_24;
+    reliable_25 <= reliable_24;
+    residual_25 <= residual_24;
+    mag_scaled  <= mag_product[26:11];
+    margin_26   <= margin_25;
+    sum_26      <= sum_25;
+    reliable_26 <= reliable_25;
+    residual_26 <= residual_25;
   end
 
   // MATCH SCORE
   logic signed [19:0] score_raw;
 
-  assign score_raw = margin_19 - $signed({3'b000, mag_scaled, 1'b0});
+  assign score_raw = margin_26 - $signed({3'b000, mag_scaled, 1'b0});
 
   always_ff @(posedge clk) begin
     score    <= score_raw[19] ? '0 : score_raw[17:0];
-    sum      <= sum_19;
-    reliable <= reliable_19;
-    residual <= residual_19;
+    sum      <= sum_26;
+    reliable <= reliable_26;
+    residual <= residual_26;
   end
 
 endmodule

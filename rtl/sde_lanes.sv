@@ -1,5 +1,7 @@
 // Lane unit: right-eye delay line, the disparity lanes, the selector and the confidence.
-module sde_lanes #(
+module sde_lanes
+  import sde_lane_pkg::*;
+#(
   parameter int LANES = 6
 ) (
   input  logic              clk,
@@ -27,10 +29,9 @@ module sde_lanes #(
   output logic [31:0]       out_data
 );
 
-  localparam int LANE_STAGES = 20;                           // sde_lane depth, kept in step by hand
-  localparam int LATENCY     = LANES + LANE_STAGES + 8 + 1;  // input register to result word
-  localparam int TAG         = 7;
-  localparam int EYE         = 9 + 9 + 17 + 1;
+  localparam int LATENCY = LANES + LANE_STAGES + 8 + 1;      // input register to result word
+  localparam int TAG     = 7;
+  localparam int EYE     = 9 + 9 + 17 + 1;
 
   // SLOT VALID CHAIN
   // Fill slots at the start of a row carry no result and are dropped here, so every register
@@ -194,6 +195,18 @@ module sde_lanes #(
         .tag              (tag)
       );
     end
+  end
+
+  // CHECKS
+  // The tags wait LANE_STAGES edges beside the lanes, so lane 0's reliable bit
+  // must come out exactly that many edges after its inputs.
+  logic [LANE_STAGES:1] reliable_expected;
+
+  always_ff @(posedge clk) begin
+    reliable_expected <= {reliable_expected[LANE_STAGES-1:1], lead_open[0] && left_in[0] && right_in[0]};
+    if (rst_n && valid[LANE_STAGES])
+      assert (g_lane[0].reliable == reliable_expected[LANE_STAGES])
+        else $error("%m: lane depth differs from LANE_STAGES = %0d", LANE_STAGES);
   end
 
   // CONFIDENCE AND RESULT WORD
