@@ -7,9 +7,18 @@ link_design $design
 read_timing
 
 # CORE SIZE
-# Cells and macros fill the start utilisation of the core, and the die is
-# aspect_ratio times wider than high. The core height is a whole number of
-# 8-row steps, which keeps the core edges on the M4 track grid too.
+# The frozen outline, with the core a whole number of sites wide and of 8-row
+# steps high, which keeps the core edges on the M4 track grid too.
+lassign $die_size die_width die_height
+set core_width  [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+set step [expr {8 * $row_height}]
+foreach {length pitch} [list $core_width $site_width $core_height $step] {
+  if {abs($length / $pitch - round($length / $pitch)) > 1e-6} {
+    error "core side $length um is not a whole number of $pitch um steps"
+  }
+}
+
 set block [ord::get_db_block]
 set cell_area 0.0
 set macro_area 0.0
@@ -22,17 +31,6 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_target [expr {($cell_area + $macro_area) / $start_utilisation}]
-
-# (aspect * h - 2m) * (h - 2m) = core area, solved for the die height h
-set m $core_margin
-set a $aspect_ratio
-set die_guess [expr {(2 * $m * ($a + 1) + sqrt(pow(2 * $m * ($a + 1), 2) - 4 * $a * (4 * $m * $m - $core_target))) / (2 * $a)}]
-set step [expr {8 * $row_height}]
-set core_height [expr {$step * round(($die_guess - 2 * $m) / $step)}]
-set core_width  [expr {$site_width * round($core_target / $core_height / $site_width)}]
-set die_width   [expr {$core_width + 2 * $core_margin}]
-set die_height  [expr {$core_height + 2 * $core_margin}]
 
 initialize_floorplan -site $site \
   -die_area  [list 0 0 $die_width $die_height] \

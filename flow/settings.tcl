@@ -12,7 +12,11 @@ set build      [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "bu
 set threads    8
 
 # FLOORPLAN
-set start_utilisation 0.62
+# The outline was derived at RTL freeze (e2e6be5) from a start utilisation of
+# 62% at 4:1 and is held since, so a netlist change moves the utilisation
+# instead of the die.
+set die_size          {499.878 125.280}
+set freeze_utilisation 0.62
 set aspect_ratio      4.0      ;# die width over height
 set core_margin       2.16
 set row_height        0.27

@@ -130,6 +130,10 @@ class Checker:
         self.routed = False
         self.failures = []
         self.passes = []
+        self.notes = []
+
+    def note(self, label, detail):
+        self.notes.append(f"{label}: {detail}")
 
     def expect(self, condition, label, detail=""):
         (self.passes if condition else self.failures).append(f"{label}{': ' + detail if detail else ''}")
@@ -150,11 +154,16 @@ class Checker:
         return {name: value for name, value in self.design.components.items() if value[0] in srams}
 
     def check_outline(self):
-        utilisation = self.floorplan["utilisation"]
-        target = float(self.settings["start_utilisation"])
-        self.expect(abs(utilisation - target) <= 0.01, "start utilisation",
-                    f"{100 * utilisation:.1f}% against {100 * target:.0f}%")
+        # The die is held to the outline frozen at RTL freeze; the start
+        # utilisation of the netlist inside it is reported beside the 62% of
+        # the freeze.
         x1, y1, x2, y2 = self.design.die
+        frozen = [float(value) for value in self.settings["die_size"].split()]
+        self.expect(x1 == 0 and y1 == 0 and abs(x2 - frozen[0]) < 0.0005 and abs(y2 - frozen[1]) < 0.0005,
+                    "frozen outline", f"die {x2 - x1:.3f} x {y2 - y1:.3f} um against {frozen[0]:.3f} x {frozen[1]:.3f} um")
+        utilisation = self.floorplan["utilisation"]
+        target = float(self.settings["freeze_utilisation"])
+        self.note("start utilisation", f"{100 * utilisation:.1f}% in the frozen outline, {100 * target:.0f}% at freeze")
         aspect = (x2 - x1) / (y2 - y1)
         target = float(self.settings["aspect_ratio"])
         self.expect(abs(aspect / target - 1) <= 0.05, "die aspect", f"{aspect:.2f}:1 against {target:.0f}:1")
@@ -390,6 +399,8 @@ def main():
     if arguments.verbose:
         for line in checker.passes:
             print(f"pass  {line}")
+    for line in checker.notes:
+        print(f"note  {line}")
     for line in checker.failures:
         print(f"FAIL  {line}")
     print(f"{len(checker.passes)} passed, {len(checker.failures)} failed")
