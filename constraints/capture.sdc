@@ -10,8 +10,9 @@ set_case_analysis 0 [get_ports scan_en]
 # would reach every flop, and the outputs that the resets close, directly.
 set_case_analysis 1 [get_ports {rst_n reg_rst_n}]
 
-# The tester loads bist_own with 0, so the datapath owns the memories.
-set_case_analysis 1 [get_pins {u_bist.bist_own$*/QN}]
+# bist_own is a scan flop like any other and stays free. A pattern that loads
+# it with 1 captures through the BIST multiplexers at the memories, so those
+# paths are timed at speed too.
 
 source /opt/signoff/sdc.tcl
 source constraints/interfaces.sdc
