@@ -389,7 +389,11 @@ word, with the macro chosen by the two high address bits. Writes use even cycles
 and reads odd cycles. Small staging registers keep one result per cycle at the
 output. Capacity is 2,048 results, above the half row of 1,920 plus the results
 in flight. Credits start at the capacity, are taken by the sequencer for each
-result-producing slot and returned when a result leaves the block.
+result-producing slot and returned when a result leaves the block. A credit
+covers its result from the slot to the output, whatever the depth between, so
+the count holds at any lane depth. With 27-edge lanes a result reaches the FIFO
+71 cycles after its slot (``workload`` run), so at most 71 results are in
+flight.
 
 Control and test
 ----------------
@@ -439,7 +443,8 @@ sticky fail bit. FAIL bit ``i`` is macro ``i``: left line buffer 0 to 7, right
 line buffer 8 to 15, FIFO 16 to 19.
 
 On a rising request the engine holds the input (``pix_ready`` low), lets the
-sequencer stop issuing slots and waits 256 cycles for the datapath to drain. It
+sequencer stop issuing slots and waits 256 cycles for the datapath to drain,
+well above the 71 cycles from a slot to the FIFO. It
 then sets LOST if results remain in the FIFO, empties the FIFO and takes the
 memories. ``res_valid`` stays low from then on until the engine hands the
 memories back. The engine keeps the memories after the run until the request
