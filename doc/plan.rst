@@ -395,6 +395,110 @@ the count holds at any lane depth. With 27-edge lanes a result reaches the FIFO
 71 cycles after its slot (``workload`` run), so at most 71 results are in
 flight.
 
+Floorplan
+---------
+
+The block is a strip four times wider than high, with the line-buffer macros
+in one row along the north edge and the logic in a band beneath them. The
+outline was frozen with the RTL (section "RTL freeze"), and the sign-off holds
+the die area between 62,600 and 62,650 um2.
+
+Outline
+~~~~~~~
+
+The die is sized from the synthesised netlist before the scan swap. The cells
+take 11,885 um2 and the 20 macros 25,281 um2, so at 62% the core needs
+59,945 um2. With the core 2.16 um inside the die on every side and the die
+four times wider than high, the die would be 125.13 um high. We round the core
+height to 56 steps of 8 rows (2.16 um each), because the step is also a whole
+number of M4 tracks, which the macro pins use. That gives a core of 495.56 x
+120.96 um and a die of 499.88 x 125.28 um, the outline of section "RTL
+freeze". The cell area is that of run 16's synthesis.
+
+Macros
+~~~~~~
+
+A ``fakeram_256x128`` is 16.72 x 84.00 um, 69% of the core height, so the 16
+line-buffer macros fit in one row only. That row stands against the north
+edge. A row through the middle would cut the logic in two, and the band
+beneath the row, about 37 um high, keeps the datapath in one piece and next
+to the south edge, where the clock, register, TAP and scan pins are.
+
+The order along the row follows the data. Pixels enter on the west edge, the
+systolic sum chain runs through the eight pairs to the front end at the west
+end, and the filters, lanes and selector follow eastwards beneath the row.
+The output FIFO stands at the east end of the row, next to the result pins.
+
+=====================  ============================  ============================
+Item                   Placement                     Reason
+=====================  ============================  ============================
+pair ``g_row[i]``      i-th from the west, flush     the sum chain runs from
+                       with the north edge           pair 7 to pair 0 and on
+                                                     to the front end
+``u_left``,            mirrored (MY) and upright     every pin on one long edge,
+``u_right``            (R0), pin edges 10 um apart   both edges face the channel
+pair pitch             about 54.9 um, backs 11.5 um  the gaps between pairs hold
+                       apart                         logic too
+FIFO banks             2 x 2 block, about 8.7 um     next to ``res_*``
+                       from the east core edge
+FIFO bank rows         2.16 um apart, inside their   pins at an abutted edge
+                       halos                         cannot be entered
+macro halo             1.08 um, no cell              the tap cells' halo
+=====================  ============================  ============================
+
+Each line-buffer macro has 267 pins on its pin edge, so the channel between
+the two macros of a pair carries their address, data and BIST wires. A soft
+placement blockage keeps global placement out of every channel, and only the
+wrappers' read registers are legalised there. Pairs whose backs would stand
+closer than 8 um are placed back to back instead, so that no unusable sliver
+remains.
+
+Pins
+~~~~
+
+The pins follow the same flow: the pixel stream on the west edge, the result
+stream on the east edge next to the FIFO, and every other pin on the south
+edge, facing the logic band. ``clk`` stands in the middle of the south edge,
+so its tree starts at the centre of the strip. Scan chain ``c`` serves the
+``c``-th of 16 vertical slices of the core, and its ``scan_in`` and
+``scan_out`` sit on the south edge under that slice. The north edge carries no
+pin, because the macro row fills it. Pins are on M4 on the west and east edges
+and on M5 on the south edge. The integration notes list every pin with its
+position.
+
+Power grid and bumps
+~~~~~~~~~~~~~~~~~~~~
+
+Signals route on M2 to M7. The supply uses the cell rails on M1 and M2, straps
+on M5, M6 and M7, and a mesh on M8 and M9 over the whole die, which the bumps
+feed from above.
+
+=========  ==========  ============  ========================================
+Layer      Width (um)  Pitch (um)    Purpose
+=========  ==========  ============  ========================================
+M1, M2     0.018       row           cell rails
+M5         0.12        5.4           straps over rows and macros
+M6         0.288       5.4           straps
+M7         0.632       10.8          current up to M8, under the deck's
+                                     0.64 um limit
+M8, M9     1.9         10            mesh under the bumps, VSS 5 um from VDD
+=========  ==========  ============  ========================================
+
+Pitches are per rail. The block draws about 190 mW at the slow corner, some
+300 mA at 0.63 V. The bumps of each rail stand 50 um apart, with VSS 25 um
+from VDD both ways, which gives 30 VDD and 20 VSS bumps on the die, so a VDD
+bump carries about 10 mA and a VSS bump about 15 mA. Every layer is about
+0.4 ohm a square. Single straps at the bump pitch dropped 15% to 20% of VDD
+in the first whole sign-off (run 11), so the current has to spread in a dense
+mesh before it goes down. At 10 um per rail, 1.9 um is the widest strap that
+keeps the 1 um spacing of wide metal. Each bump is a 16 um pad over an M9
+strap of its own rail, and the sign-off feeds it at up to eight points 2 um
+apart along that strap.
+
+The static drop must stay within 3% of VDD at 1.25 times the peak workload's
+power. The drop scales with the current, so the sign-off holds it to 2.4% at
+the peak.
+
 Control and test
 ----------------
 
