@@ -406,14 +406,16 @@ the die area between 62,600 and 62,650 um2.
 Outline
 ~~~~~~~
 
-The die is sized from the synthesised netlist before the scan swap. The cells
-take 11,885 um2 and the 20 macros 25,281 um2, so at 62% the core needs
-59,945 um2. With the core 2.16 um inside the die on every side and the die
-four times wider than high, the die would be 125.13 um high. We round the core
-height to 56 steps of 8 rows (2.16 um each), because the step is also a whole
-number of M4 tracks, which the macro pins use. That gives a core of 495.56 x
-120.96 um and a die of 499.88 x 125.28 um, the outline of section "RTL
-freeze". The cell area is that of run 16's synthesis.
+At RTL freeze the die was sized from the synthesised netlist before the scan
+swap. The cells took 11,885 um2 (run 16's synthesis of the frozen RTL) and the
+20 macros 25,281 um2, so at 62% the core needed 59,945 um2. With the core
+2.16 um inside the die on every side and the die four times wider than high,
+the die would be 125.13 um high. We rounded the core height to 56 steps of 8
+rows (2.16 um each), because the step is also a whole number of M4 tracks,
+which the macro pins use. That gave a core of 495.56 x 120.96 um and a die of
+499.88 x 125.28 um, the outline of section "RTL freeze". Every netlist since
+is placed in this outline, so a later netlist change moves the utilisation
+and not the die.
 
 Macros
 ~~~~~~
