@@ -38,33 +38,33 @@ throughput figure             ``FIGURE row_cycles N`` from the workload run
 Ports
 -----
 
-=====================  ==========  ======  ============  ==========================
-Port                   Direction   Edge    Clock         Budget outside
-=====================  ==========  ======  ============  ==========================
-``clk``                in          south                 core clock, 0.680 ns
-``rst_n``              in          south   ``clk``       asynchronous assert
-``reg_rst_n``          in          south   ``reg_clk``   asynchronous assert
-``pix_valid``          in          west    ``clk``       40% of 0.680 ns
-``pix_ready``          out         west    ``clk``       40%
-``pix_data[15:0]``     in          west    ``clk``       40%, ``[7:0]`` left,
-                                                         ``[15:8]`` right
-``pix_sof``            in          west    ``clk``       40%, first pixel of a frame
-``pix_eol``            in          west    ``clk``       40%, last pixel of a row
-``pix_eof``            in          west    ``clk``       40%, last pixel of a frame
-``res_valid``          out         east    ``clk``       40%
-``res_ready``          in          east    ``clk``       40%
-``res_data[31:0]``     out         east    ``clk``       40%
-``axil_clk_en``        in          south   ``clk``       50% of 0.680 ns
-``axil_*`` (AXI4-Lite) in/out      south   ``reg_clk``   50% of 1.360 ns
-``tck``                in          south                 20 ns test clock
-``trst_n``             in          south   ``tck``       asynchronous assert
-``tms``, ``tdi``       in          south   ``tck``       50% of 20 ns
-``tdo``                out         south   ``tck``       5 ns of its 10 ns window
-``scan_en``            in          south   shift clocks  50% of 10 ns
-``scan_mode``          in          south   static
-``scan_in[15:0]``      in          south   shift clocks  50% of 10 ns
-``scan_out[15:0]``     out         south   shift clocks  50% of 10 ns
-=====================  ==========  ======  ============  ==========================
+=======================  ==========  ======  ============  ==========================
+Port                     Direction   Edge    Clock         Budget outside
+=======================  ==========  ======  ============  ==========================
+``clk``                  in          south                 core clock, 0.680 ns
+``rst_n``                in          south   ``clk``       asynchronous assert
+``reg_rst_n``            in          south   ``reg_clk``   asynchronous assert
+``pix_valid``            in          west    ``clk``       40% of 0.680 ns
+``pix_ready``            out         west    ``clk``       40%
+``pix_data[15:0]``       in          west    ``clk``       40%, ``[7:0]`` left,
+                                                           ``[15:8]`` right
+``pix_sof``              in          west    ``clk``       40%, first pixel of a frame
+``pix_eol``              in          west    ``clk``       40%, last pixel of a row
+``pix_eof``              in          west    ``clk``       40%, last pixel of a frame
+``res_valid``            out         east    ``clk``       40%
+``res_ready``            in          east    ``clk``       40%
+``res_data[31:0]``       out         east    ``clk``       40%
+``axil_clk_en``          in          south   ``clk``       50% of 0.680 ns
+``axil_*`` (AXI4-Lite)   in/out      south   ``reg_clk``   50% of 1.360 ns
+``tck``                  in          south                 20 ns test clock
+``trst_n``               in          south   ``tck``       asynchronous assert
+``tms``, ``tdi``         in          south   ``tck``       50% of 20 ns
+``tdo``                  out         south   ``tck``       5 ns of its 10 ns window
+``scan_en``              in          south   shift clocks  50% of 10 ns
+``scan_mode``            in          south   static
+``scan_in[15:0]``        in          south   shift clocks  50% of 10 ns
+``scan_out[15:0]``       out         south   shift clocks  50% of 10 ns
+=======================  ==========  ======  ============  ==========================
 
 The AXI4-Lite ports are ``axil_awvalid``, ``axil_awready``, ``axil_awaddr[11:0]``,
 ``axil_wvalid``, ``axil_wready``, ``axil_wdata[31:0]``, ``axil_wstrb[3:0]``,
@@ -137,17 +137,17 @@ Each domain has its own reset:
 * With ``scan_mode`` high the reset synchronisers are bypassed, so the reset pins
   control the flops directly.
 
-=========  ============  ===========  ========================  ===================
-Mode       ``scan_mode`` ``scan_en``  BIST owns the memories     Clocks
-=========  ============  ===========  ========================  ===================
-func       0             0            0                         ``clk`` 0.680 ns,
-                                                                ``reg_clk`` 1.360 ns,
-                                                                ``tck`` 20 ns
-shift      1             1            0                         all 10 ns, from
-                                                                the tester
-capture    1             0            0                         as func
-bist       0             0            1                         as func
-=========  ============  ===========  ========================  ===================
+=========  ==============  ===========  ========================  ===================
+Mode       ``scan_mode``   ``scan_en``  BIST owns the memories     Clocks
+=========  ==============  ===========  ========================  ===================
+func       0               0            0                         ``clk`` 0.680 ns,
+                                                                  ``reg_clk`` 1.360 ns,
+                                                                  ``tck`` 20 ns
+shift      1               1            0                         all 10 ns, from
+                                                                  the tester
+capture    1               0            0                         as func
+bist       0               0            1                         as func
+=========  ==============  ===========  ========================  ===================
 
 Crossings
 ~~~~~~~~~
@@ -203,12 +203,12 @@ The even and odd kernels are ``round(64 * exp(-i*i/16) * cos(pi*i/4))`` and
 ``round(-64 * exp(-i*i/16) * sin(pi*i/4))`` for ``i = -8 .. 8``, rounded half away
 from zero (a wavelength of 8 pixels and a Gaussian of sigma 2.83 pixels):
 
-====  ===  ===  ===  ===  ===  ===  ===  ===  ===
-i      0   ±1   ±2   ±3   ±4   ±5   ±6   ±7   ±8
-====  ===  ===  ===  ===  ===  ===  ===  ===  ===
-CE    64   43    0  -26  -24   -9    0    2    1
-SO     0  ∓43  ∓50  ∓26    0   ±9   ±7   ±2    0
-====  ===  ===  ===  ===  ===  ===  ===  ===  ===
+====  ====  ====  ====  ====  ====  ====  ====  ====  ====
+i     0     ±1    ±2    ±3    ±4    ±5    ±6    ±7    ±8
+====  ====  ====  ====  ====  ====  ====  ====  ====  ====
+CE    64    43    0     -26   -24   -9    0     2     1
+SO    0     ∓43   ∓50   ∓26   0     ±9    ±7    ±2    0
+====  ====  ====  ====  ====  ====  ====  ====  ====  ====
 
 SO is odd: ``SO(1) = -43`` and ``SO(-1) = 43``. With ``D`` taken as 0 outside
 ``[0, W-1]``:
@@ -576,33 +576,45 @@ Size
 at three lane counts. Placed cells count every instance of the placed DEF but
 taps and the 20 macros.
 
-=====  ================  ============
-LANES  Synthesised cells Placed cells
-=====  ================  ============
-3      73,982            84,280
-4      79,785            90,485
-6      92,024            103,500
-=====  ================  ============
+=====  ==================  ============
+LANES  Synthesised cells   Placed cells
+=====  ==================  ============
+3      73,982              84,280
+4      79,785              90,485
+6      92,024              103,500
+=====  ==================  ============
 
 A lane costs about 6,000 synthesised and 6,200 placed cells, and the rest of the
 block about 56,000. Three lanes come nearest to the 85,000 placed instances of
 the requirements, so ``LANES = 3``. Pipelining for timing and the synthesis
 settings that met the clock later moved the count to 77,570 synthesised and
-88,985 placed cells (run 9 of the run table). Each lane covers ±4 pixels around its
-offset of ``b + 8k``, so the three lanes cover ``b - 4`` to ``b + 20`` pixels,
-with ``b`` from 0 to 192.
+90,374 placed cells (run 16 of the run table).
+
+The 16-stage divider with interpolated tables (commit ``3c779ea``) adds about
+2,900 cells a lane: one lane synthesised alone grows from 5,603 to 8,522 cells,
+of which 1,295 and 1,876 are registers. The six added divider steps carry the
+remainder, the divisor and the side fields, and the tables gain their rise
+lookups and the third magnitude product. The block now has 84,841 synthesised
+and 98,049 placed cells (run 17), 15% above the planned 85,000. Two lanes would
+come nearer, at about 89,500 placed cells, but the requirements accept 3 to 7
+lanes, so ``LANES = 3`` stays. Each lane covers ±4 pixels around its offset of
+``b + 8k``, so the three lanes cover ``b - 4`` to ``b + 20`` pixels, with ``b``
+from 0 to 192.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``e2e6be5``, the last change under ``rtl/``.
-Routing and the first whole sign-off called for no RTL change: their misses
-were mended in the constraints, the power grid and the layout stages. From
-here on an RTL change needs a reason from a report, a review or a failing
-test, and its commit names that reason.
+The RTL was first frozen at commit ``e2e6be5``. Routing and the first whole
+sign-off called for no RTL change: their misses were mended in the
+constraints, the power grid and the layout stages. After that sign-off, review
+finding D1 (the divider's low quotient bits decide results) called for the
+16-stage divider with interpolated tables, and the RTL is frozen again at
+commit ``3c779ea``, the last change under ``rtl/``. An RTL change needs a reason
+from a report, a review or a failing test, and its commit names that reason.
 
-The start utilisation of 62% over the synthesised cells and the 20 macros
-gave this outline:
+The outline was derived at the first freeze from a start utilisation of 62%
+over the synthesised cells and the 20 macros (62.0% at ``e2e6be5``), and it is
+unchanged since:
 
 =========  =========  ==========  ============
 Outline    Width      Height      Area
@@ -611,4 +623,6 @@ Die        499.88 um  125.28 um   62,625 um2
 Core       495.56 um  120.96 um   59,943 um2
 =========  =========  ==========  ============
 
-The core keeps 2.16 um to the die edge on every side.
+The core keeps 2.16 um to the die edge on every side. The netlist of
+``3c779ea`` fills 63.6% of this core at the start (run 17), and the floorplan
+stage places every netlist in the frozen outline.
