@@ -209,12 +209,16 @@ check-slvt-fault: $(BUILD)/final.odb
 
 # The checker must fail on a placed DEF with one line-buffer macro turned.
 check-floorplan-fault: $(BUILD)/detail_place.odb
-	sed -f tests/floorplan/rotated_macro.sed $(BUILD)/detail_place.def > $(BUILD)/rotated_macro.def
-	@if $(CHECK_FLOORPLAN) --def $(BUILD)/rotated_macro.def; then \
-	  echo "check_floorplan.py passed a rotated macro"; exit 1; \
-	else \
-	  echo "check_floorplan.py failed on the rotated macro, as it should"; \
-	fi
+	@for fault in rotated_macro wider_die; do \
+	  sed -f tests/floorplan/$$fault.sed $(BUILD)/detail_place.def > $(BUILD)/$$fault.def; \
+	  if cmp -s $(BUILD)/$$fault.def $(BUILD)/detail_place.def; then \
+	    echo "tests/floorplan/$$fault.sed changed nothing"; exit 1; \
+	  elif $(CHECK_FLOORPLAN) --def $(BUILD)/$$fault.def > $(BUILD)/$$fault.log; then \
+	    echo "check_floorplan.py passed $$fault"; exit 1; \
+	  else \
+	    grep FAIL $(BUILD)/$$fault.log; echo "check_floorplan.py failed on $$fault, as it should"; \
+	  fi; \
+	done
 
 clean:
 	rm -rf $(BUILD)
