@@ -165,13 +165,23 @@ gds-fault: $(BUILD)/final.odb
 	fi
 
 # SIGN-OFF
-# The routed design and its GDS, the project's own checks on the final netlist
-# and the power of both workloads, then every check of the sign-off. Outside
-# ci, because the whole sign-off takes over an hour at full size.
+# The routed design and its GDS, then every check of the sign-off beside the
+# project's own checks on the final netlist and the power of both workloads.
+# Those read only finished files of the build, so they run in the background.
+# Outside ci, because the whole sign-off takes over an hour at full size.
+# SIGNOFF_ARGS takes --record or --release.
+SIGNOFF_ARGS ?=
+OWN_CHECKS = scan-sim scan-sim-fault bist-sim bist-sim-fault x-check x-check-fault power power-fault
+
 .PHONY: signoff
 signoff: final report gds gds-fault check-routed-slack handoff
-	$(MAKE) scan-sim scan-sim-fault bist-sim bist-sim-fault x-check x-check-fault power power-fault
-	signoff run signoff/$(TOP).toml -j $(THREADS)
+	@mkdir -p $(BUILD)/logs
+	@$(MAKE) --no-print-directory $(OWN_CHECKS) > $(BUILD)/logs/own_checks.log 2>&1 & checks=$$!; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_ARGS); verdict=$$?; \
+	wait $$checks; own=$$?; \
+	grep -E "PASS|FAIL|as it should|mW" $(BUILD)/logs/own_checks.log; \
+	echo "own checks: exit $$own, log $(BUILD)/logs/own_checks.log"; \
+	test $$verdict -eq 0 && test $$own -eq 0
 
 # CHECKS
 SIGNOFF_EARLY  = signoff run signoff/$(TOP).toml -j $(THREADS) --early $(BUILD)/detail_place.def \
