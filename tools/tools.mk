@@ -33,6 +33,12 @@ define run_stage
 	$(PNR_TOOL) -exit flow/$(1).tcl > $(2)/$(1).log 2>&1 || { tail -20 $(2)/$(1).log; exit 1; }
 endef
 
+# $(1): script; $(2): log; $(3): the session's settings, as NAME=VALUE words.
+define run_session
+	@mkdir -p $(dir $(2))
+	$(3) $(PNR_TOOL) -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+endef
+
 # EQUIVALENCE
 # $(1): netlist; $(2): work folder; $(3): synthesis stages.
 define run_equiv
