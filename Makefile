@@ -122,18 +122,33 @@ $(BUILD)/reports/final_timing_%.txt: $(STAMPS)/report_%.hash
 
 # HAND-OFF VIEWS
 # A LEF abstract and a Liberty view at the slow and the fast corner, each
-# corner in a session of its own, and the functional constraints as the timer
-# resolved them. The netlist, the SPEF of each corner and the GDS lie beside
-# them in the build folder.
+# corner in a session of its own, and the constraints of every mode as the
+# sign-off resolves them at each corner. The netlist, the SPEF of each corner
+# and the GDS lie beside them in the build folder.
+HANDOFF         := $(BUILD)/handoff
+HANDOFF_MODES   := func shift capture bist
+HANDOFF_CORNERS := slow fast
+
 .PHONY: handoff
-handoff: $(BUILD)/handoff/suhl_sde_slow.lib $(BUILD)/handoff/suhl_sde_fast.lib gds
+handoff: $(HANDOFF)/$(TOP)_slow.lib $(HANDOFF)/$(TOP)_fast.lib gds \
+         $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(mode)_$(corner).sdc))
 
 .PRECIOUS: $(STAMPS)/handoff_%.hash
 $(STAMPS)/handoff_%.hash: FORCE $(BUILD)/reports/final_timing_%.txt
 	$(call stamp,flow/handoff.tcl flow/handoff_$*.tcl $(FLOW_COMMON) constraints/func.sdc $(BUILD)/final.odb $(BUILD)/final_$*.spef,)
 
-$(BUILD)/handoff/suhl_sde_%.lib: $(STAMPS)/handoff_%.hash
+$(HANDOFF)/$(TOP)_%.lib: $(STAMPS)/handoff_%.hash
 	$(call run_stage,handoff_$*,$(LOGS))
+
+# One session for each mode and corner, as the sign-off times them.
+define handoff_sdc
+$(STAMPS)/handoff_sdc_$(1)_$(2).hash: FORCE $(BUILD)/reports/final_timing_$(2).txt
+	$$(call stamp,flow/handoff_sdc.tcl $(FLOW_COMMON) constraints/$(1).sdc $(BUILD)/final.odb $(BUILD)/final_$(2).spef,)
+
+$(HANDOFF)/$(TOP)_$(1)_$(2).sdc: $(STAMPS)/handoff_sdc_$(1)_$(2).hash
+	$$(call run_session,flow/handoff_sdc.tcl,$(LOGS)/handoff_sdc_$(1)_$(2).log,HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2))
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc,$(mode),$(corner)))))
 
 # GDS
 # The merge reads final.def, which the finish stage writes beside final.odb.

@@ -26,8 +26,3 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 >
 set report $build/reports/final_clocks_$report_corner.txt
 close [open $report w]
 source flow/report_clocks.tcl
-
-if {$report_corner eq "slow"} {
-  file mkdir $build/handoff
-  write_sdc $build/handoff/suhl_sde_func.sdc
-}
