@@ -121,17 +121,24 @@ $(BUILD)/reports/final_timing_%.txt: $(STAMPS)/report_%.hash
 	@head -2 $@
 
 # HAND-OFF VIEWS
-# A LEF abstract and a Liberty view at the slow and the fast corner, each
-# corner in a session of its own, and the constraints of every mode as the
-# sign-off resolves them at each corner. The netlist, the SPEF of each corner
-# and the GDS lie beside them in the build folder.
+# Everything that chip integration takes lands in handoff/: the GDS, the LEF
+# abstract, a Liberty view and the SPEF of each corner, the final netlist, the
+# constraints of every mode as the sign-off resolves them at each corner, the
+# scan chains and a manifest with the size and hash of each file. Each Liberty
+# view is written in a session of its own.
 HANDOFF         := $(BUILD)/handoff
 HANDOFF_MODES   := func shift capture bist
 HANDOFF_CORNERS := slow fast
+HANDOFF_FILES   := $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v \
+                   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib $(HANDOFF)/$(TOP)_$(corner).spef \
+                     $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(TOP)_$(mode)_$(corner).sdc)) \
+                   $(HANDOFF)/$(TOP)_scan.txt
 
 .PHONY: handoff
-handoff: $(HANDOFF)/$(TOP)_slow.lib $(HANDOFF)/$(TOP)_fast.lib gds \
-         $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(mode)_$(corner).sdc))
+handoff: $(HANDOFF)/manifest.toml
+
+$(HANDOFF)/manifest.toml: $(HANDOFF_FILES) FORCE
+	python3 scripts/handoff.py manifest --design $(TOP) --build $(BUILD) --out $@ $(HANDOFF_FILES)
 
 .PRECIOUS: $(STAMPS)/handoff_%.hash
 $(STAMPS)/handoff_%.hash: FORCE $(BUILD)/reports/final_timing_%.txt
@@ -139,6 +146,9 @@ $(STAMPS)/handoff_%.hash: FORCE $(BUILD)/reports/final_timing_%.txt
 
 $(HANDOFF)/$(TOP)_%.lib: $(STAMPS)/handoff_%.hash
 	$(call run_stage,handoff_$*,$(LOGS))
+
+# The slow corner's session writes the abstract too.
+$(HANDOFF)/$(TOP).lef: $(HANDOFF)/$(TOP)_slow.lib
 
 # One session for each mode and corner, as the sign-off times them.
 define handoff_sdc
@@ -149,6 +159,22 @@ $(HANDOFF)/$(TOP)_$(1)_$(2).sdc: $(STAMPS)/handoff_sdc_$(1)_$(2).hash
 	$$(call run_session,flow/handoff_sdc.tcl,$(LOGS)/handoff_sdc_$(1)_$(2).log,HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2))
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc,$(mode),$(corner)))))
+
+$(HANDOFF)/$(TOP).gds: $(BUILD)/final.gds
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/$(TOP).v: $(BUILD)/final.odb
+	@mkdir -p $(HANDOFF)
+	cp $(BUILD)/final.v $@
+
+$(HANDOFF)/$(TOP)_%.spef: $(BUILD)/reports/final_timing_%.txt
+	@mkdir -p $(HANDOFF)
+	cp $(BUILD)/final_$*.spef $@
+
+$(HANDOFF)/$(TOP)_scan.txt: $(BUILD)/final.odb scripts/handoff.py
+	@mkdir -p $(HANDOFF)
+	python3 scripts/handoff.py scan --record $(BUILD)/scan_chains.txt --netlist $(BUILD)/final.v --out $@
 
 # GDS
 # The merge reads final.def, which the finish stage writes beside final.odb.
