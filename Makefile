@@ -124,18 +124,18 @@ $(BUILD)/reports/final_timing_%.txt: $(STAMPS)/report_%.hash
 # Everything that chip integration takes lands in handoff/: the GDS, the LEF
 # abstract, a Liberty view and the SPEF of each corner, the final netlist, the
 # constraints of every mode as the sign-off resolves them at each corner, the
-# scan chains and a manifest with the size and hash of each file. Each Liberty
-# view is written in a session of its own.
+# pin order, the scan chains and a manifest with the size and hash of each
+# file. Each Liberty view is written in a session of its own.
 HANDOFF         := $(BUILD)/handoff
 HANDOFF_MODES   := func shift capture bist
 HANDOFF_CORNERS := slow fast
 HANDOFF_FILES   := $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v \
                    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib $(HANDOFF)/$(TOP)_$(corner).spef \
                      $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(TOP)_$(mode)_$(corner).sdc)) \
-                   $(HANDOFF)/$(TOP)_scan.txt
+                   $(HANDOFF)/$(TOP)_pins.txt $(HANDOFF)/$(TOP)_scan.txt
 
-.PHONY: handoff
-handoff: $(HANDOFF)/manifest.toml
+.PHONY: handoff check-pin-order check-pin-order-fault
+handoff: $(HANDOFF)/manifest.toml check-pin-order
 
 $(HANDOFF)/manifest.toml: $(HANDOFF_FILES) FORCE
 	python3 scripts/handoff.py manifest --design $(TOP) --build $(BUILD) --out $@ $(HANDOFF_FILES)
@@ -172,9 +172,24 @@ $(HANDOFF)/$(TOP)_%.spef: $(BUILD)/reports/final_timing_%.txt
 	@mkdir -p $(HANDOFF)
 	cp $(BUILD)/final_$*.spef $@
 
+$(HANDOFF)/$(TOP)_pins.txt: $(BUILD)/scan_stitch.odb
+	@mkdir -p $(HANDOFF)
+	cp $(BUILD)/pin_order.txt $@
+
 $(HANDOFF)/$(TOP)_scan.txt: $(BUILD)/final.odb scripts/handoff.py
 	@mkdir -p $(HANDOFF)
 	python3 scripts/handoff.py scan --record $(BUILD)/scan_chains.txt --netlist $(BUILD)/final.v --out $@
+
+# PIN ORDER
+# The pins stage writes pin_order.txt, and the scan stitch writes it again
+# after it has moved scan pins under their slices. The sign-off holds the
+# committed copy flow/pin_order.txt equal to it, as it holds every committed
+# view, and its fault moved_pin must be caught there.
+check-pin-order: $(BUILD)/scan_stitch.odb
+	signoff run signoff/$(TOP).toml --only rebuilt --out build/signoff/rebuilt
+
+check-pin-order-fault: $(BUILD)/scan_stitch.odb
+	signoff run signoff/$(TOP).toml --only faults --out build/signoff/faults
 
 # GDS
 # The merge reads final.def, which the finish stage writes beside final.odb.

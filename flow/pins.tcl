@@ -35,6 +35,6 @@ set_io_pin_constraint -pin_names $east -region right:*
 set_io_pin_constraint -pin_names $south -region bottom:*
 place_pins -hor_layers $pin_layer_h -ver_layers $pin_layer_v -corner_avoidance $pin_corner_gap
 
-write_pin_order
+write_pin_order pins
 
 save_stage pins

@@ -564,7 +564,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   foreach member $path { puts $report "  [lindex $member 0]" }
 }
 close $report
-write_pin_order
+write_pin_order scan_stitch
 puts "scan stitch: $total elements in $scan_chains chains, $latches lockup latches"
 puts [format "scan stitch: longest hop %.1f um" $longest_overall]
 if {$longest_overall > $scan_hop_target} {

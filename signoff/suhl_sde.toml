@@ -66,6 +66,11 @@ command = "python3 scripts/check_floorplan.py --settings flow/settings.tcl --flo
 says = "macro orientation"
 needs = ["build/suhl_sde/detail_place.def", "build/suhl_sde/floorplan.json"]
 
+[[fault]]
+name = "moved_pin"
+build = "sed -i -E '/^south +[0-9]+ clk /s/[0-9.]+ +([0-9.]+)$/999.999 \\1/' build/suhl_sde/pin_order.txt"
+fails = "rebuilt"
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
@@ -94,3 +99,10 @@ reason = "fail and aborted bits are static while done is set, and the synchronis
 [[rebuilt]]
 committed = "signoff/power_sources.toml"
 built = "build/suhl_sde/power_sources.toml"
+
+# PIN ORDER
+# The pins and scan stitch stages write the pin order of the layout. The
+# committed copy, which chip integration takes, must equal the one built.
+[[rebuilt]]
+committed = "flow/pin_order.txt"
+built = "build/suhl_sde/pin_order.txt"
