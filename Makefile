@@ -134,8 +134,8 @@ HANDOFF_FILES   := $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP)
                      $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(TOP)_$(mode)_$(corner).sdc)) \
                    $(HANDOFF)/$(TOP)_pins.txt $(HANDOFF)/$(TOP)_scan.txt
 
-.PHONY: handoff check-pin-order check-pin-order-fault
-handoff: $(HANDOFF)/manifest.toml check-pin-order
+.PHONY: handoff check-pin-order check-pin-order-fault check-views check-views-fault
+handoff: $(HANDOFF)/manifest.toml check-pin-order check-views check-views-fault
 
 $(HANDOFF)/manifest.toml: $(HANDOFF_FILES) FORCE
 	python3 scripts/handoff.py manifest --design $(TOP) --build $(BUILD) --out $@ $(HANDOFF_FILES)
@@ -190,6 +190,58 @@ check-pin-order: $(BUILD)/scan_stitch.odb
 
 check-pin-order-fault: $(BUILD)/scan_stitch.odb
 	signoff run signoff/$(TOP).toml --only faults --out build/signoff/faults
+
+# VIEW CHECK
+# The boundary of the functional constraints is timed on the final netlist
+# with its SPEF, and through each Liberty view in a wrapper that puts a
+# register and the port's driver or load on every port. Setup and hold at the
+# inputs and clock to output at the outputs must agree within the tolerance.
+# The largest difference on run 16 was 4.4 ps, at pix_data inputs, whose long
+# port wires the view lumps into a pin capacitance.
+VIEWS             := $(BUILD)/views
+VIEW_TOLERANCE_PS := 6
+VIEW_WRAPPER      := VIEW_NETLIST=$(VIEWS)/$(TOP)_views.v VIEW_SDC=$(VIEWS)/$(TOP)_views.sdc
+
+check-views: $(foreach corner,$(HANDOFF_CORNERS),$(VIEWS)/block_$(corner).txt $(VIEWS)/view_$(corner).txt)
+	@status=0; for corner in $(HANDOFF_CORNERS); do \
+	  python3 scripts/check_views.py compare --block $(VIEWS)/block_$$corner.txt --view $(VIEWS)/view_$$corner.txt \
+	    --tolerance $(VIEW_TOLERANCE_PS) --out $(VIEWS)/check_$$corner.txt || status=1; \
+	done; exit $$status
+
+$(VIEWS)/$(TOP)_views.v: $(HANDOFF)/$(TOP)_slow.lib $(HANDOFF)/$(TOP)_func_slow.sdc $(BUILD)/final.odb scripts/check_views.py
+	@mkdir -p $(VIEWS)
+	python3 scripts/check_views.py wrapper --netlist $(BUILD)/final.v --lib $(HANDOFF)/$(TOP)_slow.lib \
+	  --sdc $(HANDOFF)/$(TOP)_func_slow.sdc --top $(TOP) --out-netlist $@ --out-sdc $(VIEWS)/$(TOP)_views.sdc
+
+.PRECIOUS: $(STAMPS)/view_block_%.hash $(STAMPS)/view_lib_%.hash
+$(STAMPS)/view_block_%.hash: FORCE $(BUILD)/reports/final_timing_%.txt
+	$(call stamp,flow/view_timing.tcl $(FLOW_COMMON) constraints/func.sdc $(BUILD)/final.odb $(BUILD)/final_$*.spef,)
+
+$(VIEWS)/block_%.txt: $(STAMPS)/view_block_%.hash
+	$(call run_session,flow/view_timing.tcl,$(LOGS)/view_block_$*.log,VIEW_SIDE=block VIEW_CORNER=$* VIEW_OUT=$@)
+
+$(STAMPS)/view_lib_%.hash: FORCE $(HANDOFF)/$(TOP)_%.lib $(VIEWS)/$(TOP)_views.v
+	$(call stamp,flow/view_timing.tcl flow/settings.tcl $(HANDOFF)/$(TOP)_$*.lib $(VIEWS)/$(TOP)_views.v $(VIEWS)/$(TOP)_views.sdc,)
+
+$(VIEWS)/view_%.txt: $(STAMPS)/view_lib_%.hash
+	$(call run_session,flow/view_timing.tcl,$(LOGS)/view_lib_$*.log,VIEW_SIDE=view VIEW_CORNER=$* VIEW_OUT=$@ VIEW_LIB=$(HANDOFF)/$(TOP)_$*.lib $(VIEW_WRAPPER))
+
+# The check must fail on the fast view timed in place of the slow one.
+SWAPPED_VIEW := VIEW_SIDE=view VIEW_CORNER=slow VIEW_OUT=$(BUILD)/faults/swapped_view.txt \
+                VIEW_LIB=$(HANDOFF)/$(TOP)_fast.lib $(VIEW_WRAPPER)
+
+check-views-fault: $(VIEWS)/block_slow.txt $(VIEWS)/$(TOP)_views.v $(HANDOFF)/$(TOP)_fast.lib
+	@mkdir -p $(BUILD)/faults
+	$(call run_session,flow/view_timing.tcl,$(BUILD)/faults/swapped_view.log,$(SWAPPED_VIEW))
+	@if python3 scripts/check_views.py compare --block $(VIEWS)/block_slow.txt --view $(BUILD)/faults/swapped_view.txt \
+	    --tolerance $(VIEW_TOLERANCE_PS) --out $(BUILD)/faults/swapped_view_check.txt > $(BUILD)/faults/swapped_view_check.log; then \
+	  echo "check_views.py passed the fast view in place of the slow one"; exit 1; \
+	elif grep -q "^FAIL  slow .* difference" $(BUILD)/faults/swapped_view_check.log; then \
+	  tail -2 $(BUILD)/faults/swapped_view_check.log; \
+	  echo "check_views.py failed on the swapped view, as it should"; \
+	else \
+	  cat $(BUILD)/faults/swapped_view_check.log; echo "check_views.py failed for another reason"; exit 1; \
+	fi
 
 # GDS
 # The merge reads final.def, which the finish stage writes beside final.odb.
