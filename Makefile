@@ -196,8 +196,8 @@ check-pin-order-fault: $(BUILD)/scan_stitch.odb
 # with its SPEF, and through each Liberty view in a wrapper that puts a
 # register and the port's driver or load on every port. Setup and hold at the
 # inputs and clock to output at the outputs must agree within the tolerance.
-# The largest difference on run 16 was 4.4 ps, at pix_data inputs, whose long
-# port wires the view lumps into a pin capacitance.
+# The largest difference on run 16 was 4.4 ps, at the inputs whose long port
+# nets the view gives as a pin capacitance of 12 to 20 fF.
 VIEWS             := $(BUILD)/views
 VIEW_TOLERANCE_PS := 6
 VIEW_WRAPPER      := VIEW_NETLIST=$(VIEWS)/$(TOP)_views.v VIEW_SDC=$(VIEWS)/$(TOP)_views.sdc
