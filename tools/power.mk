@@ -3,7 +3,7 @@ NETLIST       ?= $(BUILD)/final.v
 POWER_DB      ?= $(BUILD)/final.odb
 POWER_DIR     ?= $(BUILD)/power
 POWER_KIT_DIR ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-POWER_SECONDS ?= 1500
+POWER_SECONDS ?= 2700
 POWER_FAULTS  = $(POWER_DIR)/faults
 
 # The bench of design.json, its SRAM models and the dump top beside it.
