@@ -115,7 +115,7 @@ The report runs on the final netlist and database of the build::
 
 On the final netlist of run 16 the streaming run took 18 minutes and the
 BIST run 5 minutes at 4 threads, and each report under a minute. A
-run is stopped after 25 minutes.
+run is stopped after 45 minutes.
 
 Until the routed block exists, the placed netlist and database stand in::
 
