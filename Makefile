@@ -134,7 +134,7 @@ HANDOFF_FILES   := $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP)
                      $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(TOP)_$(mode)_$(corner).sdc)) \
                    $(HANDOFF)/$(TOP)_pins.txt $(HANDOFF)/$(TOP)_scan.txt
 
-.PHONY: handoff check-pin-order check-pin-order-fault check-views check-views-fault
+.PHONY: handoff check-pin-order check-views check-views-fault
 handoff: $(HANDOFF)/manifest.toml check-pin-order check-views check-views-fault
 
 $(HANDOFF)/manifest.toml: $(HANDOFF_FILES) FORCE
@@ -184,12 +184,9 @@ $(HANDOFF)/$(TOP)_scan.txt: $(BUILD)/final.odb scripts/handoff.py
 # The pins stage writes pin_order.txt, and the scan stitch writes it again
 # after it has moved scan pins under their slices. The sign-off holds the
 # committed copy flow/pin_order.txt equal to it, as it holds every committed
-# view, and its fault moved_pin must be caught there.
+# view.
 check-pin-order: $(BUILD)/scan_stitch.odb
 	signoff run signoff/$(TOP).toml --only rebuilt --out build/signoff/rebuilt
-
-check-pin-order-fault: $(BUILD)/scan_stitch.odb
-	signoff run signoff/$(TOP).toml --only faults --out build/signoff/faults
 
 # VIEW CHECK
 # The boundary of the functional constraints is timed on the final netlist

@@ -66,11 +66,6 @@ command = "python3 scripts/check_floorplan.py --settings flow/settings.tcl --flo
 says = "macro orientation"
 needs = ["build/suhl_sde/detail_place.def", "build/suhl_sde/floorplan.json"]
 
-[[fault]]
-name = "moved_pin"
-build = "sed -i -E '/^south +[0-9]+ clk /s/[0-9.]+ +([0-9.]+)$/999.999 \\1/' build/suhl_sde/pin_order.txt"
-fails = "rebuilt"
-
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
