@@ -274,15 +274,16 @@ gds-fault: $(BUILD)/final.odb
 # project's own checks on the final netlist and the power of both workloads.
 # Those read only finished files of the build, so they run in the background.
 # Outside ci, because the whole sign-off takes over an hour at full size.
-# SIGNOFF_ARGS takes --record or --release.
+# SIGNOFF_ARGS takes --record or --release. Six jobs peaked at about 12 GB.
 SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= 6
 OWN_CHECKS = scan-sim scan-sim-fault bist-sim bist-sim-fault x-check x-check-fault power power-fault
 
 .PHONY: signoff
 signoff: final report gds gds-fault check-routed-slack handoff
 	@mkdir -p $(BUILD)/logs
 	@$(MAKE) --no-print-directory $(OWN_CHECKS) > $(BUILD)/logs/own_checks.log 2>&1 & checks=$$!; \
-	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_ARGS); verdict=$$?; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); verdict=$$?; \
 	wait $$checks; own=$$?; \
 	grep -E "PASS|FAIL|as it should|mW" $(BUILD)/logs/own_checks.log; \
 	echo "own checks: exit $$own, log $(BUILD)/logs/own_checks.log"; \
