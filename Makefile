@@ -193,8 +193,8 @@ check-pin-order: $(BUILD)/scan_stitch.odb
 # with its SPEF, and through each Liberty view in a wrapper that puts a
 # register and the port's driver or load on every port. Setup and hold at the
 # inputs and clock to output at the outputs must agree within the tolerance.
-# The largest difference on run 16 was 4.4 ps, at the inputs whose long port
-# nets the view gives as a pin capacitance of 12 to 20 fF.
+# Weak HB1xp67 port buffers a few um from their pins gave up to 10.7 ps on
+# run 18; with BUFx2 buffers held by the pins the largest was 2.6 ps (run 19).
 VIEWS             := $(BUILD)/views
 VIEW_TOLERANCE_PS := 6
 VIEW_WRAPPER      := VIEW_NETLIST=$(VIEWS)/$(TOP)_views.v VIEW_SDC=$(VIEWS)/$(TOP)_views.sdc

@@ -2,8 +2,10 @@ source flow/common.tcl
 open_stage scan_stitch
 
 # PORT BUFFERS
-# Every port that switches gets a buffer of its own, scan ports included.
-buffer_ports
+# Every port that switches gets a buffer of its own, scan ports included. The
+# smallest buffer would be a weak HB1xp67, whose delay into a few um of port
+# wire the block's Liberty view, which lumps that wire, gave up to 11 ps short.
+buffer_ports -buffer_cell $port_buffer_cell
 
 # DESIGN REPAIR
 # The fanout limit gives scan_en, the resets and the configuration nets their
@@ -26,6 +28,14 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
+
+# Port buffers keep their places by the pins through the later legalisations,
+# which had moved some 7 um along the edge.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^(input|output)[0-9]+$} [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
 
 save_stage detail_place
 write_verilog $build/detail_place.v

@@ -77,6 +77,7 @@ set min_route_layer   M2
 set max_route_layer   M7
 set place_seed        1
 set padded_cells      {OAI31xp67_ASAP7_75t_*}
+set port_buffer_cell  BUFx2_ASAP7_75t_R
 set slvt_share_max    0.35     ;# of logic cells, held by the floorplan check
 
 # FILL
