@@ -270,8 +270,9 @@ gds-fault: $(BUILD)/final.odb
 	fi
 
 # SIGN-OFF
-# The routed design and its GDS, then every check of the sign-off beside the
-# project's own checks on the final netlist and the power of both workloads.
+# The routed design and its GDS, the floorplan and scan checks on the placed
+# and the routed design, then every check of the sign-off beside the project's
+# own checks on the final netlist and the power of both workloads.
 # Those read only finished files of the build, so they run in the background.
 # Outside ci, because the whole sign-off takes over an hour at full size.
 # SIGNOFF_ARGS takes --record or --release. Six jobs peaked at about 12 GB.
@@ -280,7 +281,8 @@ SIGNOFF_JOBS ?= 6
 OWN_CHECKS = scan-sim scan-sim-fault bist-sim bist-sim-fault x-check x-check-fault power power-fault
 
 .PHONY: signoff
-signoff: final report gds gds-fault check-routed-slack handoff
+signoff: final report gds gds-fault check-routed-slack check-floorplan check-floorplan-fault check-final \
+         check-slvt-fault handoff
 	@mkdir -p $(BUILD)/logs
 	@$(MAKE) --no-print-directory $(OWN_CHECKS) > $(BUILD)/logs/own_checks.log 2>&1 & checks=$$!; \
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); verdict=$$?; \
