@@ -415,7 +415,9 @@ rows (2.16 um each), because the step is also a whole number of M4 tracks,
 which the macro pins use. That gave a core of 495.56 x 120.96 um and a die of
 499.88 x 125.28 um, the outline of section "RTL freeze". Every netlist since
 is placed in this outline, so a later netlist change moves the utilisation
-and not the die.
+and not the die. In run 20 the floorplan stage found 12,838 um2 of cells and
+the 25,281 um2 of the macros in the 59,943 um2 core, a start utilisation of
+63.6%.
 
 Macros
 ~~~~~~
@@ -595,7 +597,7 @@ The 16-stage divider with interpolated tables (commit ``3c779ea``) adds about
 of which 1,295 and 1,876 are registers. The six added divider steps carry the
 remainder, the divisor and the side fields, and the tables gain their rise
 lookups and the third magnitude product. The block now has 84,841 synthesised
-and 98,049 placed cells (run 17), 15% above the planned 85,000. Two lanes would
+and 97,006 placed cells (run 20), 14% above the planned 85,000. Two lanes would
 come nearer, at about 89,500 placed cells, but the requirements accept 3 to 7
 lanes, so ``LANES = 3`` stays. Each lane covers ±4 pixels around its offset of
 ``b + 8k``, so the three lanes cover ``b - 4`` to ``b + 20`` pixels, with ``b``
