@@ -64,20 +64,20 @@ since the clock tree and the repair buffers are missing from it.
 Results
 -------
 
-Final netlist and routed database of run 16 (90,374 placed cells and 20
+Final netlist and routed database of run 20 (97,006 placed cells and 20
 macros, routed and filled, with each ``scan_out`` gated by ``scan_mode``),
 propagated clocks, extracted parasitics, power in mW:
 
 ==========  ===================  ======  ========  =========  =======  ======  ======
 Run         Window (ns)          Pins    Internal  Switching  Leakage  Macro   Total
 ==========  ===================  ======  ========  =========  =======  ======  ======
-workload    15,830.0-18,452.0    100%    126.14    17.45      3.31     46.00   192.90
-bist        915.0-2,615.0        100%    121.86    17.33      3.59     46.00   188.79
+workload    15,835.0-18,457.0    100%    131.19    20.04      3.52     46.00   200.75
+bist        915.0-2,615.0        100%    125.00    18.17      3.90     46.00   193.07
 ==========  ===================  ======  ========  =========  =======  ======  ======
 
-Streaming is the peak, 4.1 mW (2.2%) above the BIST run. The split by cell
+Streaming is the peak, 7.7 mW (4.0%) above the BIST run. The split by cell
 group below was read on an earlier build of the routed block (90,606 cells,
-193.37 mW and 188.99 mW), and was not repeated for run 16:
+193.37 mW and 188.99 mW), and was not repeated for run 20:
 
 ===================  ========  =====  ==========================================
 Group                workload  bist   Notes
@@ -90,13 +90,13 @@ locked macro figure  46.0      46.0
 ===================  ========  =====  ==========================================
 
 The two runs differ little because most of the power is spent on every clock
-edge in both: the clock tree, the clock pins of about 25,000 registers and the
+edge in both: the clock tree, the clock pins of about 26,700 registers and the
 macros' own clock pins. The pipeline registers of the datapath are what
 streaming adds. The BIST run gains a little in the wrapper logic, which
 switches the 128-bit and 64-bit words of all 20 macros in every cycle.
 
 The sign-off's power workload is therefore the ``workload`` run, which is
-also its default. Its busy window is the one above (15,830 ns to 18,452 ns of
+also its default. Its busy window is the one above (15,835 ns to 18,457 ns of
 the run). A window over the whole run would also take in the first 13 us, in
 which the line buffer only fills, and the last rows, which only drain it, so
 it would understate the busy power.
@@ -113,9 +113,9 @@ The report runs on the final netlist and database of the build::
     make power
     make power-fault
 
-On the final netlist of run 16 the streaming run took 18 minutes and the
-BIST run 5 minutes at 4 threads, and each report under a minute. A
-run is stopped after 45 minutes.
+On the final netlist of run 20 the streaming run took 18 minutes and the
+BIST run 4 minutes at 4 threads, and the report of both runs about a minute.
+A run is stopped after 45 minutes.
 
 Until the routed block exists, the placed netlist and database stand in::
 
