@@ -488,10 +488,10 @@ M7         0.632       10.8          current up to M8, under the deck's
 M8, M9     1.9         10            mesh under the bumps, VSS 5 um from VDD
 =========  ==========  ============  ========================================
 
-Pitches are per rail. The block draws about 190 mW at the slow corner, some
-300 mA at 0.63 V. The bumps of each rail stand 50 um apart, with VSS 25 um
-from VDD both ways, which gives 30 VDD and 20 VSS bumps on the die, so a VDD
-bump carries about 10 mA and a VSS bump about 15 mA. Every layer is about
+Pitches are per rail. The block draws 196.5 mW at the slow corner in the
+sign-off of run 20, some 312 mA at 0.63 V. The bumps of each rail stand 50 um
+apart, with VSS 25 um from VDD both ways, which gives 30 VDD and 20 VSS bumps
+on the die, so a VDD bump carries about 10 mA and a VSS bump about 16 mA. Every layer is about
 0.4 ohm a square. Single straps at the bump pitch dropped 15% to 20% of VDD
 in the first whole sign-off (run 11), so the current has to spread in a dense
 mesh before it goes down. At 10 um per rail, 1.9 um is the widest strap that
