@@ -597,7 +597,7 @@ The 16-stage divider with interpolated tables (commit ``3c779ea``) adds about
 of which 1,295 and 1,876 are registers. The six added divider steps carry the
 remainder, the divisor and the side fields, and the tables gain their rise
 lookups and the third magnitude product. The block now has 84,841 synthesised
-and 97,006 placed cells (run 20), 14% above the planned 85,000. Two lanes would
+and 99,654 placed cells (run 20), 17% above the planned 85,000. Two lanes would
 come nearer, at about 89,500 placed cells, but the requirements accept 3 to 7
 lanes, so ``LANES = 3`` stays. Each lane covers ±4 pixels around its offset of
 ``b + 8k``, so the three lanes cover ``b - 4`` to ``b + 20`` pixels, with ``b``

@@ -64,7 +64,7 @@ since the clock tree and the repair buffers are missing from it.
 Results
 -------
 
-Final netlist and routed database of run 20 (97,006 placed cells and 20
+Final netlist and routed database of run 20 (99,654 placed cells and 20
 macros, routed and filled, with each ``scan_out`` gated by ``scan_mode``),
 propagated clocks, extracted parasitics, power in mW:
 
