@@ -189,6 +189,46 @@ one that recorded them.
      - 0
      - 90,374
      - 12.2%
+   * - 17
+     - ``147b933``
+     - 16-stage divider, end-point tables, ``bist_own`` free in capture
+     - routed
+     - +10.6
+     - 0
+     - +8.9
+     - 0
+     - 98,049
+     - 13.1%
+   * - 18
+     - ``3bef41e``
+     - clean checkout, whole sign-off with ``--record``
+     - routed
+     - not kept
+     -
+     - not kept
+     - not kept
+     - not kept
+     -
+   * - 19
+     - ``4795e51``
+     - ``BUFx2`` port buffers held after detailed placement
+     - routed
+     - +11.9
+     - 0
+     - +8.3
+     - 0
+     - not kept
+     -
+   * - 20
+     - ``4795e51``
+     - clean checkout, ``make signoff`` with ``--record``
+     - routed
+     - +11.9
+     - 0
+     - +8.3
+     - 0
+     - 99,654
+     - 14.5%
 
 Records
 -------
@@ -202,3 +242,5 @@ Records
   sign-off, the power grid mesh and the shift-mode ECO.
 * ``07_signoff.rst``: the whole sign-off of runs 14 and 16, with excerpts of
   the report.
+* ``08_divider_change.rst``: runs 17 to 20, the 16-stage divider, its
+  re-closure and the whole sign-off of run 20.
