@@ -146,8 +146,7 @@ fields, and the tables gain their rise lookups and a third magnitude product.
 The block has 99,654 placed cells, 17% above the requirements' 85,000 placed
 instances, at three lanes, the least count that the requirements accept. The
 1,799 added registers took 7.9 mW more for streaming. The worst drop rose
-on VSS to 2.30% and fell on VDD to 2.14%, where the worst cell is now another
-leaf buffer at the east end. Both rails stay under 2.4%, so the grid was left
+on VSS to 2.30% and fell on VDD to 2.14%, both at clock buffers. Both rails stay under 2.4%, so the grid was left
 as it was.
 
 Not checked
