@@ -120,6 +120,15 @@ Every planted fault of those checks (a short chain, a failing macro, a
 floating output, a turned macro, a wider die, an all-SLVT netlist and three
 bad power dumps) was caught.
 
+Two more DRC draws were run on the GDS of run 20 with
+``signoff run --only drc --seed 2`` and ``--seed 3``. Both passed with no
+marker in a judged rule::
+
+  PASS  drc          3 of 3 items passed, 1318 s
+        note: 101744 markers lie in 15 rules that stock blocks break too, and are not judged
+  PASS  drc          3 of 3 items passed, 1302 s
+        note: 101069 markers lie in 13 rules that stock blocks break too, and are not judged
+
 Before and after
 ----------------
 
@@ -154,5 +163,6 @@ Not checked
 
 * Run 18's own checks did not finish, and its build was not kept, so its
   placed cell count and flow slack are not known.
-* The limits of runs 16 to 20 on DRC windows, macro views and glitch power
-  (``07_signoff.rst``) hold here too.
+* The three DRC draws may overlap, and windows outside them were not
+  checked. The limits on macro views and glitch power of ``07_signoff.rst``
+  hold here too.
