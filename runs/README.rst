@@ -229,6 +229,16 @@ one that recorded them.
      - 0
      - 99,654
      - 14.5%
+   * - 21
+     - ``1a8cbd7``
+     - release 1.0, clean checkout, ``make signoff`` with ``--release``
+     - routed
+     - +11.9
+     - 0
+     - +8.3
+     - 0
+     - 99,654
+     - 14.5%
 
 Records
 -------
@@ -244,3 +254,5 @@ Records
   the report.
 * ``08_divider_change.rst``: runs 17 to 20, the 16-stage divider, its
   re-closure and the whole sign-off of run 20.
+* ``09_release.rst``: run 21, the release run of release 1.0, with excerpts
+  of the sign-off report and of the scan and BIST simulations.
