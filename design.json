@@ -27,6 +27,7 @@
     "rtl/sde_conf.sv",
     "rtl/sde_lanes.sv",
     "rtl/sde_outfifo.sv",
+    "rtl/sde_rev.sv",
     "rtl/sde_regs.sv",
     "rtl/sde_status.sv",
     "rtl/sde_tap.sv",
@@ -48,6 +49,7 @@
     "files": [
       "sim/fakeram_256x128.sv",
       "sim/fakeram_256x64.sv",
+      "tb/sde_tb_rev_pkg.sv",
       "tb/sde_tb_pkg.sv",
       "tb/sde_tb_axil.sv",
       "tb/sde_tb_tap.sv",

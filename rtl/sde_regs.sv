@@ -32,7 +32,10 @@ module sde_regs (
   output logic        cfg_abort,
   output logic [7:0]  cfg_width,
   output logic [3:0]  cfg_base,
-  output logic [7:0]  cfg_tau
+  output logic [7:0]  cfg_tau,
+
+  // REVISION
+  input  logic [3:0]  rev
 );
 
   localparam logic [9:0]  INDEX_CTRL   = 10'h000;
@@ -41,7 +44,6 @@ module sde_regs (
   localparam logic [9:0]  INDEX_TAU    = 10'h003;
   localparam logic [9:0]  INDEX_STATUS = 10'h004;
   localparam logic [9:0]  INDEX_ID     = 10'h005;
-  localparam logic [31:0] ID_VALUE     = 32'h5DE0_0100;
 
   // WRITE ADDRESS AND DATA
   logic        aw_open;
@@ -169,7 +171,7 @@ module sde_regs (
       INDEX_BASE:   read_value = {28'd0, cfg_base};
       INDEX_TAU:    read_value = {24'd0, cfg_tau};
       INDEX_STATUS: read_value = status;
-      INDEX_ID:     read_value = ID_VALUE;
+      INDEX_ID:     read_value = {20'h5DE00, rev, 8'h00};
       default:      read_value = 32'd0;
     endcase
   end

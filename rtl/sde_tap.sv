@@ -9,14 +9,15 @@ module sde_tap (
   output logic        bist_checker,
   input  logic        bist_done_clk,
   input  logic        bist_aborted,
-  input  logic [19:0] bist_fail
+  input  logic [19:0] bist_fail,
+  input  logic [3:0]  rev                // version field of IDCODE
 );
 
   localparam logic [3:0]  IR_IDCODE       = 4'b0001;
   localparam logic [3:0]  IR_MBIST_CTRL   = 4'b1000;
   localparam logic [3:0]  IR_MBIST_STATUS = 4'b1001;
   localparam logic [3:0]  IR_CAPTURE      = 4'b0101;
-  localparam logic [31:0] IDCODE          = 32'h15DE_0001;
+  localparam logic [27:0] IDCODE_PART     = 28'h5DE_0001;
 
   typedef enum logic [3:0] {
     EXIT2_DR         = 4'h0,
@@ -135,7 +136,7 @@ module sde_tap (
   always_ff @(posedge tck) begin
     if (state == CAPTURE_DR) begin
       unique case (ir)
-        IR_IDCODE:       dr_shift <= IDCODE;
+        IR_IDCODE:       dr_shift <= {rev, IDCODE_PART};
         IR_MBIST_CTRL:   dr_shift <= {30'b0, mbist_ctrl};
         IR_MBIST_STATUS: dr_shift <= {10'b0, mbist_status};
         default:         dr_shift <= '0;

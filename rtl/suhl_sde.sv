@@ -54,6 +54,8 @@ module suhl_sde #(
   output logic [15:0] scan_out
 );
 
+  localparam logic [3:0] REVISION = 4'd2;  // release 1.1
+
   // RESETS AND REGISTER CLOCK
   logic       core_rst_n;
   logic [1:0] port_rst_n;            // [0] pix_ready, [1] res_valid
@@ -96,6 +98,7 @@ module suhl_sde #(
   logic [3:0]  cfg_base;
   logic [7:0]  cfg_tau;
   logic [31:0] status;
+  logic [3:0]  rev;
   logic [2:0]  status_clear;
   logic        st_err_eol;
   logic        st_err_sof;
@@ -296,6 +299,13 @@ module suhl_sde #(
     .bist_fail     (mem_fail[19:16])
   );
 
+  // REVISION
+  // Read by the ID register and the TAP's IDCODE. Each metal or base revision
+  // takes the next value.
+  sde_rev #(.REVISION (REVISION)) u_rev (
+    .rev (rev)
+  );
+
   // REGISTERS
   sde_regs u_regs (
     .clk          (reg_clk),
@@ -324,7 +334,8 @@ module suhl_sde #(
     .cfg_abort    (cfg_abort),
     .cfg_width    (cfg_width),
     .cfg_base     (cfg_base),
-    .cfg_tau      (cfg_tau)
+    .cfg_tau      (cfg_tau),
+    .rev          (rev)
   );
 
   sde_status u_status (
@@ -354,7 +365,8 @@ module suhl_sde #(
     .bist_checker  (tap_checker),
     .bist_done_clk (bist_done_clk),
     .bist_aborted  (bist_aborted),
-    .bist_fail     (bist_fail)
+    .bist_fail     (bist_fail),
+    .rev           (rev)
   );
 
   sde_bist u_bist (

@@ -3,10 +3,11 @@
 module sde_net_xcheck_tb;
 
   import sde_tb_pkg::*;
+  import sde_tb_rev_pkg::*;
 
   localparam int          IDLE_CYCLES = 400;
-  localparam logic [31:0] IDCODE      = 32'h15DE_0001;
-  localparam logic [31:0] ID_VALUE    = 32'h5DE0_0100;
+  localparam logic [31:0] IDCODE      = {REVISION, 28'h5DE_0001};
+  localparam logic [31:0] ID_VALUE    = {20'h5DE00, REVISION, 8'h00};
 
   // CLOCKS
   real  period_ns = 0.680;
