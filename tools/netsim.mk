@@ -9,7 +9,7 @@ NETSIM_FAULTS   = $(NETSIM_DIR)/faults
 
 SCAN_BENCH  := tb/netlist/sde_net_scan_tb.sv
 BIST_BENCH  := tb/sde_tb_pkg.sv tb/sde_tb_tap.sv tb/netlist/sde_net_bist_tb.sv
-XCHECK_BENCH := tb/sde_tb_pkg.sv tb/sde_tb_axil.sv tb/sde_tb_tap.sv tb/netlist/sde_net_xcheck_tb.sv
+XCHECK_BENCH := tb/sde_tb_rev_pkg.sv tb/sde_tb_pkg.sv tb/sde_tb_axil.sv tb/sde_tb_tap.sv tb/netlist/sde_net_xcheck_tb.sv
 
 .PHONY: netsim scan-sim scan-sim-fault bist-sim bist-sim-fault x-check x-check-fault
 netsim: scan-sim bist-sim x-check
