@@ -47,7 +47,7 @@ $(BUILD)/synth.v: $(STAMPS)/synth.hash
 FLOW_COMMON := flow/common.tcl flow/settings.tcl constraints/flow.sdc constraints/clocks.sdc \
                constraints/interfaces.sdc
 FLOORPLAN_STAGES := floorplan macros pins taps pdn
-PLACE_STAGES     := scan_swap global_place scan_stitch detail_place
+PLACE_STAGES     := scan_swap global_place scan_stitch spares detail_place
 STAGES           := $(FLOORPLAN_STAGES) $(PLACE_STAGES)
 
 define flow_stage
@@ -66,7 +66,8 @@ previous_pdn          := $(BUILD)/taps.odb
 previous_scan_swap    := $(BUILD)/pdn.odb
 previous_global_place := $(BUILD)/scan_swap.odb
 previous_scan_stitch  := $(BUILD)/global_place.odb
-previous_detail_place := $(BUILD)/scan_stitch.odb
+previous_spares       := $(BUILD)/scan_stitch.odb
+previous_detail_place := $(BUILD)/spares.odb
 $(foreach stage,$(STAGES),$(eval $(call flow_stage,$(stage),$(previous_$(stage)))))
 
 floorplan: $(BUILD)/pdn.odb

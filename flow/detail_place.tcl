@@ -1,5 +1,5 @@
 source flow/common.tcl
-open_stage scan_stitch
+open_stage spares
 
 # PORT BUFFERS
 # Every port that switches gets a buffer of its own, scan ports included. The

@@ -3,8 +3,15 @@
 # mean of the registers on each port's paths.
 set arrival [dict create]
 foreach clock_pin [all_registers -clock_pins] {
-  set clock [get_property [lindex [get_property $clock_pin clocks] 0] full_name]
   set cell [get_full_name [get_cells -of_objects $clock_pin]]
+
+  # Spare flops have their clock pins tied low.
+  set clocks [get_property $clock_pin clocks]
+  if {![llength $clocks]} {
+    if {[string match spare_* $cell]} continue
+    error "register $cell has no clock"
+  }
+  set clock [get_property [lindex $clocks 0] full_name]
   # The earlier edge at the pin is the insertion delay, also behind an inverter.
   set time [expr {min([get_property $clock_pin arrival_max_rise], [get_property $clock_pin arrival_max_fall])}]
   dict set arrival $cell [list $clock $time]

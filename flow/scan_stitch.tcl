@@ -89,6 +89,7 @@ proc add_cell {master_name name x y} {
 # asynchronous flop through the multiplexer that the swap put in front of it.
 set elements {}
 foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} continue
   set master_name [[$inst getMaster] getName]
   if {[string match SDFHx1_* $master_name]} {
     set scan_input [$inst findITerm SI]

@@ -70,6 +70,18 @@ set scan_balance      0.02
 set scan_neighbours   8
 set scan_clock_change_um 20.0   ;# ordering price of a lockup latch
 
+# SPARES
+# Groups on a grid of columns along the strip and rows across the logic band,
+# and one in each back gap of the macro row. Each row of a group ends in the
+# tie cell that holds its inputs low.
+set spare_columns     24
+set spare_rows        3
+set spare_group_rows {
+  {SDFHx1_ASAP7_75t_R INVx1_ASAP7_75t_R NAND2xp5_ASAP7_75t_R NOR2xp33_ASAP7_75t_R XOR2xp5_ASAP7_75t_R BUFx2_ASAP7_75t_R TIELOx1_ASAP7_75t_R}
+  {SDFHx1_ASAP7_75t_R INVx1_ASAP7_75t_R NAND2xp5_ASAP7_75t_R NOR2xp33_ASAP7_75t_R AOI22xp5_ASAP7_75t_R OAI22xp5_ASAP7_75t_R TIELOx1_ASAP7_75t_R}
+}
+set spare_reach       16.0     ;# from a cell of the band to its nearest group
+
 # PLACEMENT
 set place_density     0.70
 set max_fanout        24
@@ -84,5 +96,8 @@ set slvt_share_max    0.35     ;# of logic cells, held by the floorplan check
 set filler_cells      [concat {*}[lmap vt $vt_flavours { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
 
 # TIMING REPAIR
-set setup_margin      0
+# Setup is repaired to the sign-off's target of +10 ps rather than to zero.
+# Release 1.1's fixed spare clusters left the flow's repair at +5.7 ps, with
+# paths that a margin of zero never touched.
+set setup_margin      10
 set area_per_period   10       ;# the core is 62% full, so speed is worth more area
