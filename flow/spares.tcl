@@ -102,9 +102,12 @@ proc place_cluster {rows x y} {
 
 # MACRO ROW
 # Line-buffer macros by row and side, as the macro stage found them, and the
-# west edge of the FIFO block.
+# outline of the FIFO block.
 set band_top 1e9
 set fifo_left 1e9
+set fifo_right 0.0
+set fifo_bottom 1e9
+set fifo_top 0.0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
@@ -112,7 +115,10 @@ foreach inst [$block getInsts] {
   if {[regexp {g_row\\?\[(\d+)\\?\]\.u_(left|right)\.} [$inst getName] -> row side]} {
     set line_buffer($row,$side) $box
   } else {
-    set fifo_left [expr {min($fifo_left, [$box xMin] / $dbu)}]
+    set fifo_left   [expr {min($fifo_left, [$box xMin] / $dbu)}]
+    set fifo_right  [expr {max($fifo_right, [$box xMax] / $dbu)}]
+    set fifo_bottom [expr {min($fifo_bottom, [$box yMin] / $dbu)}]
+    set fifo_top    [expr {max($fifo_top, [$box yMax] / $dbu)}]
   }
 }
 set band_top [expr {$band_top - $macro_halo}]
@@ -121,8 +127,9 @@ set gap_y [expr {([$lb_box yMin] + [$lb_box yMax]) / 2.0 / $dbu}]
 
 # GROUP SITES
 # A grid over the logic band beneath the macro row, then one group in the
-# middle of each gap between the backs of two line-buffer pairs and of the gap
-# between the last pair and the FIFO block.
+# middle of each gap between the backs of two line-buffer pairs, of the gap
+# between the last pair and the FIFO block, and of the strip east of that
+# block, where the output FIFO's logic stands.
 set sites {}
 set band_height [expr {$band_top - $core_bottom}]
 set column_pitch [expr {($core_right - $core_left) / $spare_columns}]
@@ -138,6 +145,7 @@ for {set row 0} {$row < 8} {incr row} {
   set east [expr {$east - $macro_halo}]
   lappend sites [list [expr {($west + $east) / 2}] $gap_y]
 }
+lappend sites [list [expr {($fifo_right + $macro_halo + $core_right) / 2}] [expr {($fifo_bottom + $fifo_top) / 2}]]
 
 # SPARE GROUPS
 # Two rows of cells, each ending in the tie cell that holds the inputs of the
@@ -168,7 +176,7 @@ foreach site $sites {
       set inst [$block findInst [lindex $cell 1]]
       foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
-        if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} { $iterm connect $net }
+        if {[$mterm getSigType] in {SIGNAL CLOCK} && [$mterm getIoType] eq "INPUT"} { $iterm connect $net }
       }
     }
     $net setDoNotTouch 1
