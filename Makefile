@@ -125,15 +125,16 @@ $(BUILD)/reports/final_timing_%.txt: $(STAMPS)/report_%.hash
 # Everything that chip integration takes lands in handoff/: the GDS, the LEF
 # abstract, a Liberty view and the SPEF of each corner, the final netlist, the
 # constraints of every mode as the sign-off resolves them at each corner, the
-# pin order, the scan chains and a manifest with the size and hash of each
-# file. Each Liberty view is written in a session of its own.
+# pin order, the scan chains, the table of spare cells and revision ties for
+# metal changes, and a manifest with the size and hash of each file. Each
+# Liberty view is written in a session of its own.
 HANDOFF         := $(BUILD)/handoff
 HANDOFF_MODES   := func shift capture bist
 HANDOFF_CORNERS := slow fast
 HANDOFF_FILES   := $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v \
                    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib $(HANDOFF)/$(TOP)_$(corner).spef \
                      $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(TOP)_$(mode)_$(corner).sdc)) \
-                   $(HANDOFF)/$(TOP)_pins.txt $(HANDOFF)/$(TOP)_scan.txt
+                   $(HANDOFF)/$(TOP)_pins.txt $(HANDOFF)/$(TOP)_scan.txt $(HANDOFF)/$(TOP)_spares.txt
 
 .PHONY: handoff check-pin-order check-views check-views-fault
 handoff: $(HANDOFF)/manifest.toml check-pin-order check-views check-views-fault
@@ -180,6 +181,10 @@ $(HANDOFF)/$(TOP)_pins.txt: $(BUILD)/scan_stitch.odb
 $(HANDOFF)/$(TOP)_scan.txt: $(BUILD)/final.odb scripts/handoff.py
 	@mkdir -p $(HANDOFF)
 	python3 scripts/handoff.py scan --record $(BUILD)/scan_chains.txt --netlist $(BUILD)/final.v --out $@
+
+$(HANDOFF)/$(TOP)_spares.txt: $(BUILD)/final.odb scripts/handoff.py
+	@mkdir -p $(HANDOFF)
+	python3 scripts/handoff.py spares --def $(BUILD)/final.def --out $@
 
 # PIN ORDER
 # The pins stage writes pin_order.txt, and the scan stitch writes it again
@@ -283,7 +288,7 @@ OWN_CHECKS = scan-sim scan-sim-fault bist-sim bist-sim-fault x-check x-check-fau
 
 .PHONY: signoff
 signoff: final report gds gds-fault check-routed-slack check-floorplan check-floorplan-fault check-final \
-         check-slvt-fault handoff
+         check-slvt-fault check-spares check-spares-fault handoff
 	@mkdir -p $(BUILD)/logs
 	@$(MAKE) --no-print-directory $(OWN_CHECKS) > $(BUILD)/logs/own_checks.log 2>&1 & checks=$$!; \
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); verdict=$$?; \
@@ -339,8 +344,32 @@ check-floorplan-fault: $(BUILD)/detail_place.odb
 	  fi; \
 	done
 
+# Spare groups and revision ties of the routed design.
+.PHONY: check-spares check-spares-fault
+CHECK_SPARES = python3 scripts/check_spares.py --settings flow/settings.tcl --record $(BUILD)/scan_chains.txt
+
+check-spares: $(BUILD)/final.odb
+	$(CHECK_SPARES) --def $(BUILD)/final.def
+
+# The checker must fail on a final DEF with one input of group 41 moved to a
+# tie net of group 42.
+check-spares-fault: $(BUILD)/final.odb
+	@mkdir -p $(BUILD)/faults
+	sed -f tests/spares/moved_input.sed $(BUILD)/final.def > $(BUILD)/faults/moved_input.def
+	@if cmp -s $(BUILD)/faults/moved_input.def $(BUILD)/final.def; then \
+	  echo "tests/spares/moved_input.sed changed nothing"; exit 1; \
+	elif $(CHECK_SPARES) --def $(BUILD)/faults/moved_input.def > $(BUILD)/faults/moved_input.log; then \
+	  echo "check_spares.py passed a spare input on the tie of another group"; exit 1; \
+	elif grep -q "^FAIL  spare inputs tied: .*spare_g41_NAND2xp5_1 B on spare_g42_tie_1" $(BUILD)/faults/moved_input.log; then \
+	  grep "^FAIL  spare inputs tied" $(BUILD)/faults/moved_input.log; \
+	  echo "check_spares.py failed on the moved spare input, as it should"; \
+	else \
+	  cat $(BUILD)/faults/moved_input.log; echo "check_spares.py failed for another reason"; exit 1; \
+	fi
+
 clean:
 	rm -rf $(BUILD)
 
 # CONTINUOUS INTEGRATION
 include ci.mk
+include eco.mk

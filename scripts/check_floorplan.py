@@ -13,6 +13,7 @@ STREAM_WEST = re.compile(r"^pix_")
 STREAM_EAST = re.compile(r"^res_")
 SUPPLIES = {"VDD", "VSS"}
 FIRST_STAGE = re.compile(r"sync\.meta\$")
+SPARE = "spare_"
 
 
 # SETTINGS AND VIEWS
@@ -353,7 +354,8 @@ class Checker:
                     f"{len(missing_latches)} missing, first {missing_latches[:2]}")
         self.expect(not first_stages, "synchroniser first stages inside their chains",
                     f"{len(first_stages)} drive a latch or a scan output, first {first_stages[:2]}")
-        total = sum(1 for master in masters.values() if master.startswith("SDFH") or master.startswith("DFFASRHQN"))
+        total = sum(1 for name, master in masters.items()
+                    if master.startswith(("SDFH", "DFFASRHQN")) and not name.startswith(SPARE))
         self.expect(sum(lengths) == total, "every scan flop on a chain", f"{sum(lengths)} of {total}")
 
         # scan_en reaches its loads through a buffer tree
@@ -362,10 +364,12 @@ class Checker:
         self.expect(fanout <= limit, "scan_en buffered", f"the port drives {fanout} pins, limit {limit}")
 
     def check_threshold_mix(self):
-        # Share of SLVT cells among the logic cells: taps, fill and macros aside.
+        # Share of SLVT cells among the logic cells: taps, fill, spares and
+        # macros aside.
         srams = self.settings["srams"].split()
-        logic = [master for master, *_ in self.design.components.values()
-                 if not master.startswith(("TAPCELL", "FILLER", "DECAP")) and master not in srams]
+        logic = [master for name, (master, *_) in self.design.components.items()
+                 if not master.startswith(("TAPCELL", "FILLER", "DECAP")) and master not in srams
+                 and not name.startswith(SPARE)]
         slvt = sum(1 for master in logic if master.endswith("_SL"))
         share = slvt / len(logic) if logic else 1.0
         limit = float(self.settings["slvt_share_max"])
@@ -373,6 +377,10 @@ class Checker:
                     f"{slvt} of {len(logic)} cells, {100 * share:.1f}% against {100 * limit:.0f}%")
 
     def run(self):
+        spares = [name for name in self.design.components if name.startswith(SPARE)]
+        flops = sum(1 for name in spares if self.design.components[name][0].startswith("SDFH"))
+        self.note("spares", f"{len(spares)} cells named {SPARE}*, {flops} of them flops, "
+                            f"left out of the scan and SLVT counts")
         self.check_outline()
         self.check_threshold_mix()
         self.check_macros()

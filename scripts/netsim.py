@@ -10,6 +10,7 @@ CHAIN_HEADER = re.compile(r"^chain\s+(\d+)\s+length\s+(\d+)\s+latches\s+(\d+)\s+
 SCAN_CELLS = ("SDFHx1_", "DFFASRHQNx1_")
 PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
 CLOCK_PORTS = ("clk", "tck")
+SPARE = "spare_"
 
 # Physical cells have no function and no model with pins.
 PHYSICAL_CELLS = ("TAPCELL", "FILLER", "FILLERxp5", "DECAPx1", "DECAPx2", "DECAPx4", "DECAPx6", "DECAPx10")
@@ -220,10 +221,17 @@ def write_chains(args):
         fail(f"{args.record} has chains {sorted(chains)}, expected 0 to {args.chains - 1}")
 
     # Every listed element must be a scan element of this netlist, and every
-    # scan element of the netlist must be listed exactly once.
+    # scan element of the netlist must be listed exactly once. Spare flops
+    # stand in no chain, with their inputs tied low.
     netlist = Netlist(read_file(args.netlist))
-    scan_elements = {name for name, cell in netlist.cells.items() if cell.startswith(SCAN_CELLS)}
+    spares = {name for name in netlist.cells if name.startswith(SPARE)}
+    spare_flops = {name for name in spares if netlist.cells[name].startswith(SCAN_CELLS)}
+    print(f"spares: {len(spares)} cells named {SPARE}*, {len(spare_flops)} of them scan flops, in no chain")
+    scan_elements = {name for name, cell in netlist.cells.items() if cell.startswith(SCAN_CELLS)} - spares
     listed = [member for chain in chains.values() for member in chain["members"]]
+    chained = [member for member in listed if member in spares]
+    if chained:
+        fail(f"{len(chained)} chain elements are spares, first {chained[0]}")
     unknown = [member for member in listed if member not in scan_elements]
     if unknown:
         fail(f"{len(unknown)} chain elements are no scan flop of the netlist, first {unknown[0]}")
