@@ -1,11 +1,19 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by
-reviewers who had no part in it, and again later on the same terms. Each row is a
-fault that a concrete case showed, the fix that the specification now carries,
-and the test or run that covers it. Rows R1 to R13 come from the first review,
-rows S1 to S5 from the second.
+The plan was checked against the requirements before any design work by
+independent reads, and later rounds read it against the released
+specification, RTL and scripts as well. Each read hunted one kind of fault:
+
+* area and pin counts,
+* timing budgets across boundaries and corners,
+* clock and power plans,
+* the design's own hazards.
+
+A read reported a fault only when a concrete case showed it. Each row below is
+such a fault, the fix that the specification now carries, and the test or run
+that covers it. Rows R1 to R13 come from the first round, rows S1 to S5 from
+the second.
 
 .. list-table::
    :header-rows: 1
@@ -215,3 +223,81 @@ terms. Angles below are in units of ``pi/4096``, and an octant is the fold's
        freeze, and a locked goal on ``die_area_um2`` holds it. The floorplan check
        holds the die to that outline and reports the start utilisation in it.
      - sign-off goal on ``die_area_um2``, floorplan check
+
+ECO-ready base layers
+---------------------
+
+The base layers of release 1.1 (the spare groups, the revision wrapper and the
+metal-only ECO stage) were read once after release 1.0, against the released
+specification, RTL and scripts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Spare ``SDFHx1`` flops added after global placement would reach the scan
+       stitch, which collects every ``SDFHx1``. Stitched, they put a tie net on
+       the clock of their chains, which then stop shifting. Left out, they fail
+       the floorplan check's rule that every scan flop is on a chain (26,687 of
+       about 26,850), and the netlist scan simulation stops on 160 unchained
+       scan flops.
+     - high
+     - The groups are added after the stitch and before detailed placement. The
+       stitch, the floorplan and scan checks and the netlist scan simulation
+       skip ``spare_*`` by name and count the spares on a line of their own.
+     - floorplan check and scan shift simulation on the final netlist of
+       release 1.1, spare check
+   * - E2
+     - The sign-off's DRC runs on a random fifth of the 10 um windows. The dry
+       run's new metal lies in a few windows near the TAP and one spare group,
+       each drawn with a chance of about one in five, and in a metal-only
+       revision that metal is all that changes.
+     - medium
+     - The ECO record lists the windows that the edited nets cross and the draws
+       (the default seed and further seeds) that covered each. A window that no
+       draw covered is recorded as unchecked.
+     - the dry run's record
+   * - E3
+     - ``[frozen]`` compares the ECO with a database rebuilt from the release's
+       files. After a tool update the rebuild can differ from the released
+       masks, while the frozen, equivalence and timing checks all pass against
+       it.
+     - medium
+     - The ECO stage stops unless the rebuilt ``final.def`` and ``final.gds``
+       have the SHA-256 given in the release's record and manifest.
+     - a planted fault, a base with one moved cell, stops the stage
+   * - E4
+     - Release 1.0's ID register reads ``0x5DE0_0100``, low nibble 0, while the
+       version of IDCODE is 1. A revision in the low nibble would read 0 on every
+       1.0 part and ``0x5DE0_0102`` on 1.1, two fields that both look like
+       versions.
+     - medium
+     - The revision sits in ID bits 11 to 8, which already read 1 in 1.0.
+       Release 1.1 reads ``0x5DE0_0200`` and IDCODE ``0x25DE0001``.
+     - bench runs ``tap`` and ``axil`` (the register run)
+   * - E5
+     - A bench that took the expected revision from the wrapper's parameter could
+       not read it in the flat synthesised and final netlists, so the gate
+       simulation would fail to compile the TAP run at every sign-off of 1.1 and
+       of each ECO.
+     - medium
+     - The bench keeps the expected revision in a package of its own. A revision
+       change changes the RTL parameter and that package together.
+     - the sign-off's gate simulation of 1.1 and of the dry run
+
+The read left three points open. Their answers are as follows.
+
+* The tie cells' fanout inside a group. A group has two ``TIELOx1``, which
+  hold 12 and 17 inputs, below the flow's fanout limit of 24.
+* Whether coverage counts the wrapper's constant bits. The wrapper is in the
+  coverage run like every RTL file, so the sign-off of 1.1 reports them with
+  the rest of the RTL.
+* Whether RVT spares are fast enough for a fix on a ``clk`` path. The dry run
+  answers this for its own path only, which lies on ``tck`` and ``reg_clk``.
+  A fix on a ``clk`` path stays unproved.

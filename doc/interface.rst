@@ -2,8 +2,8 @@ Suhl-SDE interface
 ==================
 
 These notes give what an integrator and a testbench see at the block's ports and
-registers. The function behind them is defined in the specification
-(``doc/plan.rst``), whose port table also gives each port's edge and budget.
+registers. The function behind them is defined in the Suhl-SDE specification,
+whose port table also gives each port's edge and budget.
 
 Pixel input
 -----------
@@ -103,11 +103,14 @@ Offset      Name      Reset    Fields
                                (read only); ``[8]`` ERR_EOL, ``[9]`` ERR_SOF,
                                ``[10]`` LOST (write 1 to clear);
                                ``[31:16]`` FRAMES (read only)
-``0x014``   ID        fixed    ``0x5DE0_0100``
+``0x014``   ID        fixed    ``[31:12]`` ``0x5DE00``, ``[11:8]`` revision,
+                               ``[7:0]`` 0 (read only). Release 1.1 reads
+                               ``0x5DE0_0200``.
 ==========  ========  =======  ==============================================
 
 Unused bits read 0 and ignore writes. Other offsets read 0 and ignore writes.
-Every response is OKAY.
+Every response is OKAY. The revision field of ID and IDCODE changes with each
+metal or base revision, from 1 in release 1.0 to 2 in release 1.1.
 
 * BUSY is high while a frame is open, rows remain to be produced, or results are
   in flight or in the FIFO.
@@ -149,7 +152,9 @@ register is 4 bits and captures ``0101``.
 =========  ==============  ===================================================
 Code       Instruction     Data register
 =========  ==============  ===================================================
-``0001``   IDCODE          32 bits, ``0x15DE0001``; selected after reset
+``0001``   IDCODE          32 bits, ``[31:28]`` revision, ``[27:0]``
+                           ``0x5DE0001``. Release 1.1 reads ``0x25DE0001``.
+                           Selected after reset.
 ``1000``   MBIST_CTRL      2 bits: ``[0]`` REQ, ``[1]`` CHECKER. Capture loads
                            the current value, Update-DR the new one.
 ``1001``   MBIST_STATUS    22 bits: ``[0]`` DONE, ``[1]`` ABORTED, ``[21:2]``

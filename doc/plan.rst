@@ -18,7 +18,7 @@ and 4 ``fakeram_256x64`` macros for the output FIFO.
 
 This document is the specification that the reference model (``model/``), the
 RTL and the testbench are written from. Port and register behaviour in detail is
-in the interface notes (``doc/interface.rst``).
+in the interface notes.
 
 Names
 -----
@@ -470,6 +470,70 @@ pin, because the macro row fills it. Pins are on M4 on the west and east edges
 and on M5 on the south edge. The integration notes list every pin with its
 position.
 
+Spare groups and revision cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.1 the base layers carry spare cells and the revision's tie
+cells, so that a fix or a new revision can be made in metal alone.
+
+There are 81 spare groups. 72 stand on a grid of 24 columns along the strip,
+about 20.6 um apart, by 3 rows across the logic band beneath the macro row,
+which is about 37 um high, so no cell of the band is more than about 16 um
+from a group. One more group stands at mid-height in each of the 8 back gaps
+of the macro row, 7 between line-buffer pairs and 1 between the last pair and
+the FIFO block, because the wrapper logic in the gaps stands up to 80 um above
+the band. The last group stands in the strip east of the FIFO block, beside
+the output FIFO's logic. The pin channels between the two macros of a pair and
+of the FIFO block take none, so their cells, and the few at the west end of
+the macro row, are up to about 66 um from a group. Groups 00 to 71 are
+numbered column by column from the west and from the south within a column,
+groups 72 to 79 are the gaps from the west, and group 80 is the east strip.
+
+A group is 14 RVT cells of about 1.5 um2 in all, placed as a two-row cluster:
+
+============  =====
+Cell          Count
+============  =====
+``INVx1``     2
+``NAND2xp5``  2
+``NOR2xp33``  2
+``AOI22xp5``  1
+``OAI22xp5``  1
+``XOR2xp5``   1
+``BUFx2``     1
+``SDFHx1``    2
+``TIELOx1``   2
+============  =====
+
+Each row of the cluster ends in a ``TIELOx1`` that holds the inputs of that
+row's cells low, 12 inputs on one row and 17 on the other, below the flow's
+fanout limit of 24. Outputs are open. The flops' clocks are tied low too and
+they are on no scan chain, so with the scan enable tied low they act as plain
+flops. The clock trees, the scan chains, hold repair and the power analysis
+therefore see no spare. An ECO that uses a spare flop connects its clock to
+the nearest leaf buffer of the tree. Every spare carries ``dont_touch`` except
+the flops, because the tree builder refuses a flop that carries it.
+
+Spares are named ``spare_gNN_TYPE_k``, with the group number, the cell type
+and a count within the group (``spare_g07_NAND2xp5_2``), 1,134 cells in all.
+The hand-off lists every spare with its type, group and location.
+
+The groups are added after the scan stitch and before detailed placement.
+Each is placed as a fixed cluster at its grid point, and the block's own cells
+make way for it in the next legalisation, so the clock tree's repair and the
+later stages move only the block's own cells. The stitch collects every
+``SDFHx1``, and spares added before it would put tie nets on the chains
+(design review, row E1). The stitch, the floorplan and scan checks and the
+netlist scan simulation therefore skip ``spare_*`` by name and count the
+spares on a line of their own. A check of the spares tests the counts of
+every group, the distance across the band, the ties, the open outputs, the
+fixed placement, and that no spare is on a chain or a clock net.
+
+The eight tie cells of the revision (section "RTL freeze") are placed side by
+side near the TAP's cells and fixed in the same stage. A bit's two ties stand
+next to each other, so flipping the bit is a change of one via and a short
+wire.
+
 Power grid and bumps
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -518,11 +582,13 @@ Offset      Name        Fields
 ``0x00C``   TAU         ``[7:0]`` reliability threshold in 1/256 (reset 64)
 ``0x010``   STATUS      ``[0]`` BUSY, ``[1]`` BIST, ``[2]`` WAIT_SOF, ``[8]``
                         ERR_EOL, ``[9]`` ERR_SOF, ``[10]`` LOST, ``[31:16]`` FRAMES
-``0x014``   ID          ``0x5DE0_0100``
+``0x014``   ID          ``0x5DE0_0200``: ``[31:12]`` ``0x5DE00``, ``[11:8]``
+                        revision, ``[7:0]`` 0
 ==========  ==========  ==========================================================
 
 Error bits are sticky and cleared by writing 1. The interface notes give the
-rest.
+rest. The revision is 2 in release 1.1 and is also read in IDCODE (section
+"RTL freeze").
 
 Test access port
 ~~~~~~~~~~~~~~~~
@@ -532,7 +598,8 @@ An IEEE 1149.1 TAP on ``tck`` with a 4-bit instruction register:
 =========  ==============  ========================================================
 Code       Instruction     Data register
 =========  ==============  ========================================================
-``0001``   IDCODE          32 bits, ``0x15DE0001``; selected after reset
+``0001``   IDCODE          32 bits, ``0x25DE0001``, ``[31:28]`` the revision.
+                           Selected after reset.
 ``1000``   MBIST_CTRL      2 bits: ``[0]`` REQ, ``[1]`` CHECKER
 ``1001``   MBIST_STATUS    22 bits: ``[0]`` DONE, ``[1]`` ABORTED, ``[21:2]`` FAIL
 ``1111``   BYPASS          1 bit; every other code also selects BYPASS
@@ -568,11 +635,18 @@ after the first global placement into 16 chains, one per vertical slice of the
 strip, ordered by placement, with lengths within 2% of the mean and no hop over
 40 um. A lockup latch goes wherever a chain passes from one clock to another.
 The asynchronous-reset flops of the TAP get a scan multiplexer in front of D.
-In the RTL ``scan_out`` is tied low and ``scan_in`` is unused; both are wired by
-the scan insertion.
+In the RTL ``scan_out`` is tied low and ``scan_in`` is unused. Both are wired by
+the scan insertion. The spare flops are added after the stitch and are on no
+chain (section "Spare groups and revision cells").
 
 Size
 ----
+
+The block is planned at about 100,000 placed instances with ``LANES = 3``,
+the least lane count that the requirements accept. Release 1.1 adds about
+1,100 spare cells to this. The requirements' figure of about 85,000 placed
+instances was an estimate made before the design existed. The planned size
+follows from the lane count and the divider's cost, as below.
 
 ``LANES`` was set from the first full-size synthesis and placement of one RTL
 at three lane counts. Placed cells count every instance of the placed DEF but
@@ -587,21 +661,26 @@ LANES  Synthesised cells   Placed cells
 =====  ==================  ============
 
 A lane costs about 6,000 synthesised and 6,200 placed cells, and the rest of the
-block about 56,000. Three lanes come nearest to the 85,000 placed instances of
-the requirements, so ``LANES = 3``. Pipelining for timing and the synthesis
-settings that met the clock later moved the count to 77,570 synthesised and
-90,374 placed cells (run 16 of the run table).
+block about 56,000. Three lanes came nearest to the requirements' estimate and
+are the least count they accept, so ``LANES = 3``. Pipelining for timing and
+the synthesis settings that met the clock later moved the count to 77,570
+synthesised and 90,374 placed cells (run 16 of the run table).
 
 The 16-stage divider with interpolated tables (commit ``3c779ea``) adds about
 2,900 cells a lane: one lane synthesised alone grows from 5,603 to 8,522 cells,
 of which 1,295 and 1,876 are registers. The six added divider steps carry the
 remainder, the divisor and the side fields, and the tables gain their rise
-lookups and the third magnitude product. The block now has 84,841 synthesised
-and 99,654 placed cells (run 20), 17% above the planned 85,000. Two lanes would
-come nearer, at about 89,500 placed cells, but the requirements accept 3 to 7
-lanes, so ``LANES = 3`` stays. Each lane covers ±4 pixels around its offset of
-``b + 8k``, so the three lanes cover ``b - 4`` to ``b + 20`` pixels, with ``b``
-from 0 to 192.
+lookups and the third magnitude product. Run 20, which release 1.0 is built
+from, has 84,821 synthesised and 99,654 placed cells, the latter counted as
+the sign-off counts them, on the routed block with its clock trees and repair
+buffers. The divider thus added about 9,300 placed cells to the 90,374 of
+run 16. Two lanes would need only about 89,500 placed cells, but the
+requirements accept 3 to 7 lanes. Each lane covers ±4 pixels around its
+offset of ``b + 8k``, so the three lanes cover ``b - 4`` to ``b + 20`` pixels,
+with ``b`` from 0 to 192.
+
+Release 1.1 adds the 1,134 spare cells and the 8 tie cells of the revision
+(section "Spare groups and revision cells").
 
 RTL freeze
 ----------
@@ -610,9 +689,26 @@ The RTL was first frozen at commit ``e2e6be5``. Routing and the first whole
 sign-off called for no RTL change: their misses were mended in the
 constraints, the power grid and the layout stages. After that sign-off, review
 finding D1 (the divider's low quotient bits decide results) called for the
-16-stage divider with interpolated tables, and the RTL is frozen again at
-commit ``3c779ea``, the last change under ``rtl/``. An RTL change needs a reason
-from a report, a review or a failing test, and its commit names that reason.
+16-stage divider with interpolated tables, and the RTL was frozen again at
+commit ``3c779ea``, from which release 1.0 is built. An RTL change needs a
+reason from a report, a review or a failing test, and its commit names that
+reason.
+
+Release 1.1 makes one RTL change after that freeze (commit ``d4e4b5d``), so that later revisions
+can be made in metal alone and still read their own number. A wrapper,
+``sde_rev``, takes the revision as its parameter ``REVISION`` and gives
+``rev[3:0]``, each bit from one ``TIEHIx1`` and one ``TIELOx1``. Both ties of
+every bit carry a keep attribute, so synthesis neither folds the value into
+its readers nor removes the unused tie. The TAP's IDCODE reads ``rev`` in bits
+31 to 28 (its version field) and the ID register in bits 11 to 8, so tester
+and software see the same revision. Release 1.0 read 1 in both places, and
+release 1.1 sets ``REVISION = 2`` in ``suhl_sde``. Every later metal or base
+revision takes the next value. Nothing else in the function changes.
+
+The testbench keeps the expected revision in a package of its own, because
+the flat synthesised and final netlists have no parameter that it could read.
+A revision change therefore changes the RTL parameter and that package
+together.
 
 The outline was derived at the first freeze from a start utilisation of 62%
 over the synthesised cells and the 20 macros (62.0% at ``e2e6be5``), and it is
