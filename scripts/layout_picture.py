@@ -21,6 +21,10 @@ UNITS = [
     ("u_bist", "bist", (40, 170, 200)),
 ]
 OTHER_COLOUR = (150, 150, 150)
+SPARE_COLOUR = (0, 0, 0)
+REVISION_COLOUR = (0, 200, 0)
+SPARE_GROUP = re.compile(r"^spare_g(\d+)_")
+REVISION_TIE = re.compile(r"^u_rev\.")
 MACRO_FILL = (70, 82, 100)
 MACRO_EDGE = (25, 30, 40)
 PIN_COLOUR = (190, 0, 0)
@@ -406,6 +410,32 @@ def draw_cells(panel, components, sizes, blocks):
             panel.image.put(panel.left + px, panel.top + py, colour)
 
 
+# Spare groups and the revision ties are a few um wide, so each cluster is
+# drawn as a solid mark of at least five pixels over the cells.
+def draw_marks(panel, components, sizes):
+    clusters = {}
+    for name, master, x, y, orient in components:
+        group = SPARE_GROUP.match(name)
+        if group:
+            key = ("spare", group.group(1))
+        elif REVISION_TIE.match(name):
+            key = ("revision", "")
+        else:
+            continue
+        cell_width, cell_height = sizes[master]
+        box = panel.box(x, y, x + cell_width * panel.units, y + cell_height * panel.units)
+        if key in clusters:
+            old = clusters[key]
+            box = (min(old[0], box[0]), min(old[1], box[1]), max(old[2], box[2]), max(old[3], box[3]))
+        clusters[key] = box
+    for (kind, _), (left, top, right, bottom) in sorted(clusters.items()):
+        centre_x, centre_y = (left + right) / 2, (top + bottom) / 2
+        half_width, half_height = max(2.5, (right - left) / 2), max(2.5, (bottom - top) / 2)
+        panel.fill(centre_x - half_width, centre_y - half_height, centre_x + half_width, centre_y + half_height,
+                   SPARE_COLOUR if kind == "spare" else REVISION_COLOUR)
+    return sum(1 for kind, _ in clusters if kind == "spare")
+
+
 def draw_wires(panel, segments):
     """Wire length per pixel as a shade, with the clock trunk drawn over it."""
     width, height = panel.width, panel.height
@@ -511,6 +541,7 @@ def main():
     for box in macro_boxes(cells, components, sizes, blocks):
         cells.fill(*box, MACRO_FILL)
         cells.frame(*box, MACRO_EDGE)
+    spare_groups = draw_marks(cells, components, sizes)
     cells.outline()
     draw_pins(cells, pins)
 
@@ -532,6 +563,9 @@ def main():
     legend_entry(image, x, y, "sram macro", MACRO_FILL)
     x, y = margin, legend_top + 20
     x = legend_entry(image, x, y, "row area", ROW_FILL)
+    if spare_groups:
+        x = legend_entry(image, x, y, "spare group", SPARE_COLOUR)
+        x = legend_entry(image, x, y, "revision ties", REVISION_COLOUR)
     if segments:
         x = legend_entry(image, x, y, "clock trunk", CLOCK_COLOUR)
         for step in range(DENSITY_STEPS + 1):
