@@ -491,19 +491,9 @@ set latches 0
 set longest_overall 0.0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set path [keep_first_stages_inside [shorten_hops [route_slice $slice($chain)]]]
-
-  # Scan pin under the slice
   set xs [lmap member $path { lindex $member 1 }]
   set slice_left  [tcl::mathfunc::min {*}$xs]
   set slice_right [tcl::mathfunc::max {*}$xs]
-  foreach {name share} [list "scan_in\[$chain\]" 0.25 "scan_out\[$chain\]" 0.75] {
-    set box [[lindex [[port $name] getBPins] 0] getBBox]
-    set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    if {$pin_x < $slice_left || $pin_x > $slice_right} {
-      place_pin -pin_name $name -layer $pin_layer_v -force_to_die_boundary \
-        -location [list [expr {$slice_left + $share * ($slice_right - $slice_left)}] 0]
-    }
-  }
 
   # scan_in to the first element
   set shift_net [[port "scan_in\[$chain\]"] getNet]
