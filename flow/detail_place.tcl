@@ -7,6 +7,19 @@ open_stage spares
 # wire the block's Liberty view, which lumps that wire, gave up to 11 ps short.
 buffer_ports -buffer_cell $port_buffer_cell
 
+# The wire between a pin and its buffer carries dont_touch, to keep repair
+# buffers behind the port buffer, because the Liberty view lumps that wire. A
+# hold buffer at res_ready's pin had put the view 7.8 ps off the block's own
+# hold. Setup repair still rebuffers about ten input pins, whose views stay
+# within 6 ps.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^input[0-9]+$} [$inst getName]]} {
+    [[$inst findITerm A] getNet] setDoNotTouch 1
+  } elseif {[regexp {^output[0-9]+$} [$inst getName]]} {
+    [[$inst findITerm Y] getNet] setDoNotTouch 1
+  }
+}
+
 # DESIGN REPAIR
 # The fanout limit gives scan_en, the resets and the configuration nets their
 # buffer trees. It lives here and not in the constraints, because sign-off
