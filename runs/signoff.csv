@@ -1,16 +1,16 @@
 name,figure,value
 suhl_sde,bench_cycles,93322
 suhl_sde,bench_row_cycles,3843
-suhl_sde,cell_area_um2,16058.4
+suhl_sde,cell_area_um2,16126.3
 suhl_sde,core_area_um2,59942.7
 suhl_sde,die_area_um2,62624.7
-suhl_sde,excepted_endpoints,322
+suhl_sde,excepted_endpoints,334
 suhl_sde,exceptions,22
-suhl_sde,hold_slack_ns,0.008331
-suhl_sde,max_delays_ns,3.28198
+suhl_sde,hold_slack_ns,0.00766
+suhl_sde,max_delays_ns,3.27708
 suhl_sde,period_ns,0.68
-suhl_sde,power_mw,196.475
-suhl_sde,setup_slack_ns,0.015089
-suhl_sde,synth_cells,84821
-suhl_sde,timed_endpoints,223793
-suhl_sde,wire_length_um,745487
+suhl_sde,power_mw,195.436
+suhl_sde,setup_slack_ns,0.027554
+suhl_sde,synth_cells,86372
+suhl_sde,timed_endpoints,223801
+suhl_sde,wire_length_um,743769
