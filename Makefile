@@ -372,4 +372,3 @@ clean:
 
 # CONTINUOUS INTEGRATION
 include ci.mk
-include eco.mk
