@@ -94,6 +94,36 @@ The project's own checks on the same build::
 Every planted fault of the flow, the floorplan, spare and view checks and the
 netlist simulations was caught.
 
+Release run (run 27)
+--------------------
+
+Release 1.1 is commit ``88b59aa``. Its design files are those of run 26
+(``fa30cf4``), and the commits between add the sign-off record and drop the
+make include of the ECO stage, which has not landed. Run 27 is ``make signoff
+SIGNOFF_ARGS=--release`` from a clean checkout of ``88b59aa`` into an empty
+build folder, at four flow threads and six sign-off jobs. It took 13 minutes
+to the hand-off and 73 for the sign-off, beside a DRC run of the ECO's
+development build.
+
+The flow rebuilt run 26 exactly: ``synth.v``, ``final.def``, ``final.v``,
+``final.gds`` and ``final_slow.spef`` have the same SHA-256 as run 26's::
+
+  5f894cf04e0587181916528b7e75c9ca2d84a5f6c5b06a8b0df9f76ab83d4d67  final.def
+  6ae379b062efc790d842a0f58ddaaca546d1102beb00a1dbc35dd77705705ef2  final.gds
+  handoff: 1134 spare cells and 8 revision ties in build/suhl_sde/handoff/suhl_sde_spares.txt
+  handoff: 18 files at 88b59aa (clean) in build/suhl_sde/handoff/manifest.toml
+
+With the release bars every figure must lie within 2% of run 26's record::
+
+  PASS  record       17 of 17 items passed, 0 s
+  PASS  drc          3 of 3 items passed, 4014 s
+  SIGNOFF PASS suhl_sde: 30 passed; not applicable: lock, frozen, antenna, levels
+
+The lock did not apply, because the clean checkout has no lock folder beside
+it. Run 26 compared the lock and passed it. The project's own checks passed
+on the same build, with every planted fault caught, and the view check gave
+the same 5.8 ps and 5.2 ps.
+
 Before and after
 ----------------
 

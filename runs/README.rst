@@ -239,6 +239,66 @@ one that recorded them.
      - 0
      - 99,654
      - 14.5%
+   * - 22
+     - ``f5887e4``
+     - spare groups and revision ties, with release 1.0's setup margin of 0
+     - routed
+     - +5.7
+     - 0
+     - +7.9
+     - 0
+     - n/a
+     - n/a
+   * - 23
+     - ``f5887e4``
+     - setup repaired to +10 ps in every stage
+     - routed
+     - +22.1
+     - 0
+     - +7.7
+     - 0
+     - 101,620
+     - 14.6%
+   * - 24
+     - ``2fdbc04``
+     - spare clock pins tied, 81st group
+     - routed
+     - +11.4
+     - 0
+     - +8.7
+     - 0
+     - 100,868
+     - 13.5%
+   * - 25
+     - ``a3ca247``
+     - pins held at release 1.0's places
+     - routed
+     - +21.1
+     - 0
+     - +8.2
+     - 0
+     - n/a
+     - n/a
+   * - 26
+     - ``fa30cf4``
+     - port nets dont_touch; ``make signoff`` with ``--record``
+     - routed
+     - +18.3
+     - 0
+     - +8.2
+     - 0
+     - 100,992
+     - 13.8%
+   * - 27
+     - ``88b59aa``
+     - release 1.1, clean checkout, ``make signoff`` with ``--release``
+     - routed
+     - +18.3
+     - 0
+     - +8.2
+     - 0
+     - 100,992
+     - 13.8%
 
 Records
 -------
@@ -256,3 +316,6 @@ Records
   re-closure and the whole sign-off of run 20.
 * ``09_release.rst``: run 21, the release run of release 1.0, with excerpts
   of the sign-off report and of the scan and BIST simulations.
+* ``10_release_1_1.rst``: runs 22 to 27, the spare groups and revision ties of
+  release 1.1, their re-closure, the record sign-off of run 26 and the release
+  run.
