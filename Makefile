@@ -372,3 +372,4 @@ clean:
 
 # CONTINUOUS INTEGRATION
 include ci.mk
+include eco.mk
