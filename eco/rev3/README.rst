@@ -32,35 +32,53 @@ No cell is added, removed, moved or resized, and bits 1 to 3 keep their ties.
 Dry run
 -------
 
-The run took the release 1.1 build whose hashes stand in
-``eco/base.sha256``, with ``make eco-rev3`` at 4 threads.
+We ran ``make metal-eco metal-eco-faults`` at four threads on the build of
+run 26, whose ``final.def`` and ``final.gds`` have the hashes of release 1.1
+in ``eco/base.sha256`` (the release run 27 rebuilt them byte for byte). The
+stage took 3.4 minutes with the synthesis of the patched RTL and the five
+planted faults.
 
 ===========================  ==================================================
 Item                         Result
 ===========================  ==================================================
-spare used                   ``spare_g38_INVx1_1``, 7.4 um from the low tie
+base hashes                  ``final.def: OK``, ``final.gds: OK``
+spare used                   ``spare_g77_INVx1_1``, 34.8 um from the low tie
 nets touched                 ``_031650_`` (the bit's tie net),
-                             ``spare_g38_tie_1``, ``u_rev.rev_0_rev3`` (new)
-nets rerouted                the same 3, no neighbour moved
+                             ``spare_g77_tie_1``, ``u_rev.rev_0_rev3`` (new)
+nets rerouted                the same 3
 router markers               0
-equivalence with the         equivalent (``make metal-eco-equiv``)
-patched RTL
-stage time                   2 min 50 s, of which synthesis about 50 s
-planted faults               all five fail as they should
+planted faults               all five fail with their messages
 ===========================  ==================================================
 
-The bit's nets are constant, so no timed path runs through them. The slack of
+The bit's nets are constant, so no timed path starts on them. The slack of
 the edited logic is that of the paths through the two cells that read
-``u_rev.rev_0_rev3`` (into ``u_regs.rdata[8]``):
+``u_rev.rev_0_rev3``:
 
-=======  ===============  =============  =============
-Mode     Worst setup, SS  Edited, SS     Edited, FF
-                                         (hold)
-=======  ===============  =============  =============
-func     22.1 ps          294.2 ps       38.5 ps
-shift    4499.5 ps        4614.2 ps      38.5 ps
-capture  22.1 ps          294.2 ps       38.5 ps
-bist     22.1 ps          294.2 ps       38.5 ps
-=======  ===============  =============  =============
+=======  ===============  =============  =============  =============
+Mode     Worst setup, SS  Edited, SS     Worst hold,    Edited, FF
+                          (setup)        FF             (hold)
+=======  ===============  =============  =============  =============
+func     18.3 ps          252.0 ps       8.2 ps         39.7 ps
+shift    4212.8 ps        4572.0 ps      8.2 ps         39.7 ps
+capture  18.3 ps          252.0 ps       8.2 ps         39.7 ps
+bist     18.3 ps          252.0 ps       8.2 ps         39.7 ps
+=======  ===============  =============  =============  =============
 
-The worst hold slack at FF is 7.7 ps in every mode, as in the base.
+These are the stage's own reports on the router's extraction. The path runs on
+``reg_clk`` and ``tck``, not ``clk``, so it does not show whether an RVT
+spare is fast enough on a ``clk`` path.
+
+Not yet run
+-----------
+
+The dry run's sign-off on release 1.1 (``make metal-eco-signoff``), its first
+``--record`` row, and the list of DRC windows that its nets cross with the
+draws that covered them (``make metal-eco-windows``) have not been run on this
+base. A development sign-off of ``signoff.toml`` on an earlier layout, before
+the spare flops' clock pins were tied and the pins held at release 1.0's
+places, took 108 minutes at ``-j 4``. It passed 27 checks, among them
+``frozen``, ``goals`` (no cell added, removed, resized or moved, 3 nets
+rerouted), ``bench`` and ``gatesim`` at revision 3, ``equiv``, ``rtl``,
+``lvs`` and ``drc``. It failed ``structure`` and ``constrained`` on the spare
+flops' open clock pins and ``rebuilt`` on that layout's pin order, all three
+mended in release 1.1, and ``record``, which has no row for the ECO yet.
