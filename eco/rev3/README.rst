@@ -32,53 +32,65 @@ No cell is added, removed, moved or resized, and bits 1 to 3 keep their ties.
 Dry run
 -------
 
-We ran ``make metal-eco metal-eco-faults`` at four threads on the build of
-run 26, whose ``final.def`` and ``final.gds`` have the hashes of release 1.1
-in ``eco/base.sha256`` (the release run 27 rebuilt them byte for byte). The
-stage took 3.4 minutes with the synthesis of the patched RTL and the five
-planted faults.
+``make eco-rev3`` on the release 1.1 build, whose hashes stand in
+``eco/base.sha256``, took 4 min 51 s at 4 threads, planted faults and proof
+included. A second run on the same base gives the same DEF and GDS byte for
+byte.
 
 ===========================  ==================================================
 Item                         Result
 ===========================  ==================================================
-base hashes                  ``final.def: OK``, ``final.gds: OK``
 spare used                   ``spare_g77_INVx1_1``, 34.8 um from the low tie
 nets touched                 ``_031650_`` (the bit's tie net),
                              ``spare_g77_tie_1``, ``u_rev.rev_0_rev3`` (new)
-nets rerouted                the same 3
+nets rerouted                the same 3, no neighbour moved
 router markers               0
+equivalence with the         equivalent
+patched RTL
 planted faults               all five fail with their messages
 ===========================  ==================================================
 
-The bit's nets are constant, so no timed path starts on them. The slack of
+The bit's nets are constant, so no timed path runs through them. The slack of
 the edited logic is that of the paths through the two cells that read
-``u_rev.rev_0_rev3``:
+``u_rev.rev_0_rev3``, which end at ``u_regs.rdata[8]``:
 
-=======  ===============  =============  =============  =============
-Mode     Worst setup, SS  Edited, SS     Worst hold,    Edited, FF
-                          (setup)        FF             (hold)
-=======  ===============  =============  =============  =============
-func     18.3 ps          252.0 ps       8.2 ps         39.7 ps
-shift    4212.8 ps        4572.0 ps      8.2 ps         39.7 ps
-capture  18.3 ps          252.0 ps       8.2 ps         39.7 ps
-bist     18.3 ps          252.0 ps       8.2 ps         39.7 ps
-=======  ===============  =============  =============  =============
+=======  ===============  =============  =============
+Mode     Worst setup, SS  Edited, SS     Edited, FF
+                          (setup)        (hold)
+=======  ===============  =============  =============
+func     18.3 ps          252.0 ps       39.7 ps
+shift    4212.8 ps        4572.0 ps      39.7 ps
+capture  18.3 ps          252.0 ps       39.7 ps
+bist     18.3 ps          252.0 ps       39.7 ps
+=======  ===============  =============  =============
 
-These are the stage's own reports on the router's extraction. The path runs on
-``reg_clk`` and ``tck``, not ``clk``, so it does not show whether an RVT
-spare is fast enough on a ``clk`` path.
+The worst hold slack at FF is 8.2 ps in every mode.
 
-Not yet run
------------
+The rerouted wires cross 16 windows: c27 to c31 in row 0, c31 in rows 1 to 3,
+c32 in rows 3 to 8, and c30 and c31 in row 7. No sign-off has drawn windows
+on this ECO's GDS yet, so all 16 are unchecked. The sign-off of this ECO on
+release 1.1 and its first ``--record`` row have not been run either.
 
-The dry run's sign-off on release 1.1 (``make metal-eco-signoff``), its first
-``--record`` row, and the list of DRC windows that its nets cross with the
-draws that covered them (``make metal-eco-windows``) have not been run on this
-base. A development sign-off of ``signoff.toml`` on an earlier layout, before
-the spare flops' clock pins were tied and the pins held at release 1.0's
-places, took 108 minutes at ``-j 4``. It passed 27 checks, among them
-``frozen``, ``goals`` (no cell added, removed, resized or moved, 3 nets
-rerouted), ``bench`` and ``gatesim`` at revision 3, ``equiv``, ``rtl``,
-``lvs`` and ``drc``. It failed ``structure`` and ``constrained`` on the spare
-flops' open clock pins and ``rebuilt`` on that layout's pin order, all three
-mended in release 1.1, and ``record``, which has no row for the ECO yet.
+Sign-off of the candidate
+-------------------------
+
+The whole sign-off ran once, on the candidate build before the release
+(``final.def`` with SHA-256 ``bc0560e8...``). There the edit took
+``spare_g38_INVx1_1``, 7.4 um from the low tie, and rerouted the same three
+nets with no marker. The run took 108 minutes at ``-j 4`` and ended in
+SIGNOFF FAIL with 27 checks passed. The ECO's own checks passed: ``frozen``
+(base layers, pins, pin order and outline unchanged), ``goals`` (no cell
+added, removed, resized or moved, 3 nets rerouted), ``bench`` and ``gatesim``
+with revision 3, ``equiv``, ``rtl``, ``routing``, ``lvs`` and ``drc`` with no
+judged marker. Four checks failed:
+
+* ``structure`` and ``constrained`` found the clock pins of the 160 spare
+  flops open. The release ties them.
+* ``rebuilt`` found that build's pin order different from
+  ``flow/pin_order.txt``. The release's equals it.
+* ``record`` found no row for ``suhl_sde-rev3`` in ``runs/signoff.csv``.
+
+Its rerouted wires crossed five windows (c25 in rows 0 to 3, c26 in row 3).
+The default draw and ``--seed 2`` covered none of them, and ``--seed 3``
+covered c26 r3. The draws are not uniform: the default and ``--seed 2`` share
+48 of their 130 windows, and most lie in rows 0 to 3.
