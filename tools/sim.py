@@ -9,7 +9,7 @@ import time
 from pathlib import Path
 
 ERROR_LINE = re.compile(r"\berror\b", re.IGNORECASE)
-KIT_CELL = re.compile(r"^\s*(\w+_ASAP7_75t_[RLS]L?)\s+(?:#\s*\(.*?\)\s*)?\w+\s*\(", re.MULTILINE)
+KIT_CELL = re.compile(r"^\s*(?:\(\*.*?\*\)\s*)?(\w+_ASAP7_75t_[RLS]L?)\s+(?:#\s*\(.*?\)\s*)?\w+\s*\(", re.MULTILINE)
 
 
 def kit_models(rtl_files, kit_dir):
