@@ -14,7 +14,7 @@ ECO_MODES   := func shift capture bist
 ECO_CORNERS := slow fast
 ECO_REPORTS := $(foreach corner,$(ECO_CORNERS),$(foreach mode,$(ECO_MODES),$(ECO_BUILD)/reports/timing_$(mode)_$(corner).txt))
 
-.PHONY: metal-eco metal-eco-route metal-eco-equiv metal-eco-signoff metal-eco-windows metal-eco-faults \
+.PHONY: metal-eco metal-eco-route metal-eco-equiv metal-eco-signoff metal-eco-draw metal-eco-windows metal-eco-faults \
         metal-eco-base-fault metal-eco-odb-fault metal-eco-edit-fault metal-eco-markers-fault metal-eco-diff-fault \
         eco-rev3
 
@@ -96,21 +96,40 @@ $(ECO_BUILD)/equiv/report.json: $(ECO_BUILD)/synth.v $(ECO_BUILD)/eco_nets.txt
 	$(call run_equiv,$(ECO_BUILD)/final.v,$(ECO_BUILD)/equiv,$(realpath $(ECO_BUILD))/stages)
 
 # SIGN-OFF
-# ECO_SIGNOFF_ARGS takes --out, --seed or --only.
+# The run goes to ECO_SIGNOFF_OUT. ECO_SIGNOFF_ARGS takes --record, --seed or
+# --only. When the ECO's GDS has the same hash after the run as before it, the
+# hash is written into the out folder as final_gds.sha256, which ties the
+# run's DRC draw to that GDS.
 ECO_SIGNOFF_ARGS ?=
+ECO_SIGNOFF_OUT  ?= $(ECO_BUILD)/signoff
 
 metal-eco-signoff: $(ECO_BUILD)/final.gds $(ECO_BUILD)/synth.v
-	signoff run $(ECO_DIR)/signoff.toml -D base=$(ECO_BASE) -D eco=$(ECO_BUILD) -j $(SIGNOFF_JOBS) $(ECO_SIGNOFF_ARGS)
+	@before=$$(sha256sum < $(ECO_BUILD)/final.gds | cut -d' ' -f1); \
+	signoff run $(ECO_DIR)/signoff.toml -D base=$(ECO_BASE) -D eco=$(ECO_BUILD) -j $(SIGNOFF_JOBS) \
+	  --out $(ECO_SIGNOFF_OUT) $(ECO_SIGNOFF_ARGS); verdict=$$?; \
+	after=$$(sha256sum < $(ECO_BUILD)/final.gds | cut -d' ' -f1); \
+	if [ -d $(ECO_SIGNOFF_OUT) ] && [ "$$before" = "$$after" ]; then echo "$$after" > $(ECO_SIGNOFF_OUT)/final_gds.sha256; \
+	else echo "metal ECO: $(ECO_BUILD)/final.gds changed during the sign-off"; exit 1; fi; \
+	exit $$verdict
+
+# A further DRC draw of the ECO's GDS: ECO_SEED=N, into $(ECO_BUILD)/drc_seedN.
+ECO_SEED ?=
+
+metal-eco-draw:
+	@test -n "$(ECO_SEED)" || { echo "metal-eco-draw needs ECO_SEED=N"; exit 1; }
+	$(MAKE) --no-print-directory metal-eco-signoff ECO=$(ECO) ECO_SIGNOFF_OUT=$(ECO_BUILD)/drc_seed$(ECO_SEED) \
+	  ECO_SIGNOFF_ARGS="--only drc --seed $(ECO_SEED)"
 
 # DRC WINDOWS
 # The windows that the rerouted wires cross, and which of the sign-off's DRC
 # draws covered each. ECO_DRAWS lists NAME=FOLDER, each the out folder of a
-# sign-off run with drc.
-ECO_DRAWS ?=
+# sign-off run whose drc passed on this GDS: by default the sign-off's own
+# draw and every drc_seedN folder of the ECO.
+ECO_DRAWS ?= default=$(ECO_SIGNOFF_OUT) $(foreach folder,$(wildcard $(ECO_BUILD)/drc_seed*),$(subst drc_,,$(notdir $(folder)))=$(folder))
 
 metal-eco-windows: $(ECO_BUILD)/eco_nets.txt
-	$(PYTHON_EXE) scripts/eco_windows.py --def $(ECO_BUILD)/final.def --nets $(ECO_BUILD)/eco_nets.txt \
-	  $(foreach draw,$(ECO_DRAWS),--draw $(draw)) --out $(ECO_BUILD)/reports/drc_windows.txt
+	$(PYTHON_EXE) scripts/eco_windows.py --def $(ECO_BUILD)/final.def --gds $(ECO_BUILD)/final.gds \
+	  --nets $(ECO_BUILD)/eco_nets.txt $(foreach draw,$(ECO_DRAWS),--draw $(draw)) --out $(ECO_BUILD)/reports/drc_windows.txt
 
 # PLANTED FAULTS
 metal-eco-faults: metal-eco-base-fault metal-eco-odb-fault metal-eco-edit-fault metal-eco-markers-fault \

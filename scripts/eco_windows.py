@@ -3,6 +3,8 @@
 import argparse
 import collections
 import glob
+import hashlib
+import json
 import math
 import os
 import re
@@ -96,11 +98,38 @@ def rerouted_nets(path):
     return nets
 
 
+def sha256_of(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def check_draw(folder, gds_hash):
+    """A draw counts only if its drc check passed on the ECO's GDS."""
+    report = os.path.join(folder, "report.json")
+    if not os.path.isfile(report):
+        fail(f"{folder} has no report.json: the draw did not finish")
+    with open(report) as handle:
+        checks = json.load(handle).get("checks", {})
+    status = checks.get("drc", {}).get("status")
+    if status != "pass":
+        fail(f"{report}: drc is {status or 'missing'}, not pass")
+    stamp = os.path.join(folder, "final_gds.sha256")
+    if not os.path.isfile(stamp):
+        fail(f"{folder} has no final_gds.sha256: the GDS that the draw read is not known")
+    with open(stamp) as handle:
+        drawn = handle.read().split()
+    if drawn != [gds_hash]:
+        fail(f"{stamp}: the draw read another GDS than the ECO's ({' '.join(drawn)[:16]}... for {gds_hash[:16]}...)")
+
+
 def drawn_windows(folder, grid):
     """Window of each cut that a drc run of the sign-off left in its folder."""
     import klayout.db as db
 
-    drc = os.path.join(folder, "drc") if os.path.isdir(os.path.join(folder, "drc")) else folder
+    drc = os.path.join(folder, "drc")
     cuts = sorted(glob.glob(os.path.join(drc, "window*.gds")))
     if not cuts:
         fail(f"{drc} holds no window*.gds: the draw's windows are not known")
@@ -134,6 +163,7 @@ def drawn_windows(folder, grid):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True, help="the ECO's DEF")
+    parser.add_argument("--gds", required=True, help="the ECO's GDS, which every draw must have read")
     parser.add_argument("--nets", required=True, help="eco_nets.txt of the ECO")
     parser.add_argument("--draw", action="append", default=[], help="NAME=FOLDER, a sign-off out folder with drc")
     parser.add_argument("--out", required=True)
@@ -160,10 +190,12 @@ def main():
 
     # DRAWS
     draws = []
+    gds_hash = sha256_of(args.gds)
     for draw in args.draw:
         name, _, folder = draw.partition("=")
         if not folder:
             fail(f"--draw {draw} is not NAME=FOLDER")
+        check_draw(folder, gds_hash)
         draws.append((name, drawn_windows(folder, grid)))
 
     unchecked = 0
