@@ -127,9 +127,14 @@ metal-eco-draw:
 # draw and every drc_seedN folder of the ECO.
 ECO_DRAWS ?= default=$(ECO_SIGNOFF_OUT) $(foreach folder,$(wildcard $(ECO_BUILD)/drc_seed*),$(subst drc_,,$(notdir $(folder)))=$(folder))
 
+# ECO_PROBES lists NAME=FOLDER of draws that have only cut their windows, to
+# see which crossed windows they would check; a probe checks nothing.
+ECO_PROBES ?=
+
 metal-eco-windows: $(ECO_BUILD)/eco_nets.txt
 	$(PYTHON_EXE) scripts/eco_windows.py --def $(ECO_BUILD)/final.def --gds $(ECO_BUILD)/final.gds \
-	  --nets $(ECO_BUILD)/eco_nets.txt $(foreach draw,$(ECO_DRAWS),--draw $(draw)) --out $(ECO_BUILD)/reports/drc_windows.txt
+	  --nets $(ECO_BUILD)/eco_nets.txt $(foreach draw,$(ECO_DRAWS),--draw $(draw)) \
+	  $(foreach probe,$(ECO_PROBES),--probe $(probe)) --out $(ECO_BUILD)/reports/drc_windows.txt
 
 # PLANTED FAULTS
 metal-eco-faults: metal-eco-base-fault metal-eco-odb-fault metal-eco-edit-fault metal-eco-markers-fault \
@@ -222,7 +227,12 @@ metal-eco-diff-fault: $(ECO_BUILD)/eco_nets.txt
 	fi
 
 # DRY RUN
-# Revision 2 to 3 on the release: the stage, its faults and the proof against
-# the patched RTL.
+# Revision 2 to 3 on the release: the stage, its faults, the proof against the
+# patched RTL, the sign-off (ECO_SIGNOFF_ARGS=--record to renew its row) and
+# the DRC windows of the rerouted wires with the draws that covered them.
+# Further draws: make metal-eco-draw ECO=rev3 ECO_SEED=N, then
+# make metal-eco-windows ECO=rev3.
 eco-rev3:
 	$(MAKE) --no-print-directory metal-eco metal-eco-faults metal-eco-equiv ECO=rev3
+	$(MAKE) --no-print-directory metal-eco-signoff ECO=rev3
+	$(MAKE) --no-print-directory metal-eco-windows ECO=rev3
