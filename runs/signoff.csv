@@ -14,3 +14,18 @@ suhl_sde,setup_slack_ns,0.027554
 suhl_sde,synth_cells,86372
 suhl_sde,timed_endpoints,223801
 suhl_sde,wire_length_um,743769
+suhl_sde-rev3,bench_cycles,93322
+suhl_sde-rev3,bench_row_cycles,3843
+suhl_sde-rev3,cell_area_um2,16126.3
+suhl_sde-rev3,core_area_um2,59942.7
+suhl_sde-rev3,die_area_um2,62624.7
+suhl_sde-rev3,excepted_endpoints,334
+suhl_sde-rev3,exceptions,22
+suhl_sde-rev3,hold_slack_ns,0.00766
+suhl_sde-rev3,max_delays_ns,3.27707
+suhl_sde-rev3,period_ns,0.68
+suhl_sde-rev3,power_mw,195.436
+suhl_sde-rev3,setup_slack_ns,0.027763
+suhl_sde-rev3,synth_cells,85098
+suhl_sde-rev3,timed_endpoints,223801
+suhl_sde-rev3,wire_length_um,743826
