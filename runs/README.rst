@@ -9,7 +9,8 @@ and gives two figures each, after the clock tree and at global route, with hold
 at the fast corner. Runs 11 on are ``make final report``: setup at the slow
 corner and hold at the fast one on the router's extraction of the routed and
 filled design, one corner a session, and DRC is the router's marker count
-after the last ECO. Placed
+after the last ECO. Runs 28 and 29 give the metal-only ECO stage's own
+reports in the same terms, with the router's markers after the reroute. Placed
 cells count every instance but taps, fill and the 20 macros, and area is the
 synthesised cell area with the macros. The commit is the one whose tree the run
 built. Runs 1 and 2 built working trees of the day, and the commit given is the
@@ -299,6 +300,27 @@ one that recorded them.
      - 0
      - 100,992
      - 13.8%
+   * - 28
+     - ``0f740ad``
+     - metal-only ECO ``eco/rev3`` on release 1.1 (3 nets rerouted), its
+       sign-off with ``--record``
+     - metal ECO
+     - +18.3
+     - 0
+     - +8.2
+     - 0
+     - 100,992
+     - 13.8%
+   * - 29
+     - ``c87df1e``
+     - run 28's sign-off again, held to its record
+     - metal ECO
+     - +18.3
+     - 0
+     - +8.2
+     - 0
+     - 100,992
+     - 13.8%
 
 Records
 -------
@@ -319,3 +341,5 @@ Records
 * ``10_release_1_1.rst``: runs 22 to 27, the spare groups and revision ties of
   release 1.1, their re-closure, the record sign-off of run 26 and the release
   run.
+* ``11_metal_eco_rev3.rst``: runs 28 and 29, the metal-only ECO's dry run on
+  release 1.1 (revision 3), its sign-off and the DRC windows of its wires.

@@ -127,10 +127,10 @@ c32 r8      seeds 3, 14                      ``_031650_``, ``spare_g77_tie_1``,
 ==========  ===============================  ====================================
 
 14 windows were checked and 2 are unchecked: c30 r7 and c31 r7, where the
-bit's tie net runs from the tie pair to the spare inverter. Seeds 2 to 27 were
-probed by their cuts (seeds 28 to 35 ended early when the disk filled), and
-none of them drew either window: the draws that were counted by row took two
-or three of row 7's 50 windows each. Seed 14 was chosen by its probe, for
+bit's tie net runs from the tie pair to the spare inverter. Seeds 2 to 27 and
+36 to 44 were probed by their cuts (seeds 28 to 35 ended early when the disk
+filled), and none of those 35 drew either window: the draws that were counted
+by row took two or three of row 7's 50 windows each. Seed 14 was chosen by its probe, for
 c28 r0 and c32 r7.
 
 Sign-off of the candidate
