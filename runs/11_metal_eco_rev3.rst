@@ -30,9 +30,9 @@ outside these three nets. The edited logic, through the two readers of
 SS and 39.7 ps of hold at FF in the functional, capture and BIST modes, and
 4,572.0 ps of setup in shift mode. The stage's own reports give +18.3 ps for
 the worst setup path at SS and +8.2 ps for the worst hold at FF, as they did
-on the release. The proof::
-
-  Verdict: EQUIVALENT (exit 0): ... assuming inputs held at constants: scan_en=0
+on the release. The proof of the ECO's netlist against the patched RTL's
+synthesis, with ``scan_en`` held at 0, found them equivalent (``make
+metal-eco-equiv``).
 
 The ECO's ``final.def`` has SHA-256
 ``44595ebce1e88a566849834722e2da41044b0503f30300ba6759f540d607769f`` and its
