@@ -14,7 +14,7 @@ ECO_MODES   := func shift capture bist
 ECO_CORNERS := slow fast
 ECO_REPORTS := $(foreach corner,$(ECO_CORNERS),$(foreach mode,$(ECO_MODES),$(ECO_BUILD)/reports/timing_$(mode)_$(corner).txt))
 
-.PHONY: metal-eco metal-eco-route metal-eco-equiv metal-eco-signoff metal-eco-draw metal-eco-windows metal-eco-faults \
+.PHONY: metal-eco metal-eco-route metal-eco-equiv metal-eco-validate metal-eco-signoff metal-eco-draw metal-eco-windows metal-eco-faults \
         metal-eco-base-fault metal-eco-odb-fault metal-eco-edit-fault metal-eco-markers-fault metal-eco-diff-fault \
         eco-rev3
 
@@ -96,14 +96,17 @@ $(ECO_BUILD)/equiv/report.json: $(ECO_BUILD)/synth.v $(ECO_BUILD)/eco_nets.txt
 	$(call run_equiv,$(ECO_BUILD)/final.v,$(ECO_BUILD)/equiv,$(realpath $(ECO_BUILD))/stages)
 
 # SIGN-OFF
-# The run goes to ECO_SIGNOFF_OUT. ECO_SIGNOFF_ARGS takes --record, --seed or
+# The ECO's configuration is validated first. The run goes to ECO_SIGNOFF_OUT. ECO_SIGNOFF_ARGS takes --record, --seed or
 # --only. When the ECO's GDS has the same hash after the run as before it, the
 # hash is written into the out folder as final_gds.sha256, which ties the
 # run's DRC draw to that GDS.
 ECO_SIGNOFF_ARGS ?=
 ECO_SIGNOFF_OUT  ?= $(ECO_BUILD)/signoff
 
-metal-eco-signoff: $(ECO_BUILD)/final.gds $(ECO_BUILD)/synth.v
+metal-eco-validate:
+	signoff validate $(ECO_DIR)/signoff.toml
+
+metal-eco-signoff: $(ECO_BUILD)/final.gds $(ECO_BUILD)/synth.v | metal-eco-validate
 	@before=$$(sha256sum < $(ECO_BUILD)/final.gds | cut -d' ' -f1); \
 	signoff run $(ECO_DIR)/signoff.toml -D base=$(ECO_BASE) -D eco=$(ECO_BUILD) -j $(SIGNOFF_JOBS) \
 	  --out $(ECO_SIGNOFF_OUT) $(ECO_SIGNOFF_ARGS); verdict=$$?; \
