@@ -43,9 +43,10 @@ The sign-off (run 28)
 ---------------------
 
 The first attempt stopped after 89 minutes with sdc, exceptions, constrained
-and clocks unable to run: the disk had filled with the folders of probed DRC
-draws (below). The 23 checks that had finished before had passed. The folders
-were removed and the run was started again from the start::
+and clocks unable to run and mutants and drc unfinished: the disk had filled
+with the folders of probed DRC draws (below). The 23 checks that had finished
+before had passed. The folders were removed and the run was started again from
+the start. Its last lines, and below them items of its report, abridged::
 
   PASS  frozen       4 of 4 items passed, 583 s
   PASS  equiv        6 of 6 items passed, 1149 s
@@ -55,6 +56,7 @@ were removed and the run was started again from the start::
   PASS  goals        8 of 8 items passed, 0 s
   N/A   record       15 figures were written to runs/signoff.csv, not compared
   SIGNOFF PASS suhl_sde-rev3: 30 passed; not applicable: antenna, levels, faults, record
+
       base_layers: 0 changes; pins: 0 changes; pin_order: 0 changes; outline: 0 changes
       cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0 (each at most 0)
       nets_rerouted: 3 (at most 3)
@@ -63,7 +65,7 @@ were removed and the run was started again from the start::
       drop/VDD: 2.1595 % (at most 2.4); drop/VSS: 2.3365 % (at most 2.4)
       rtl: 26593 of 26688 registers' next states proved equal to the RTL; 0 differences in 64 random runs of 20000 cycles
 
-It took 68 minutes at six jobs, beside two further DRC draws and the CI
+It took 68 minutes at six jobs, beside the draw of seed 14 and the CI
 rehearsal. The bench and the gate-level runs read revision 3 in IDCODE
 (``tap``) and ID (``axil``).
 
@@ -79,8 +81,8 @@ synthesised cells (sign-off)   86,372                  85,098
 RTL next states proved         25,998 of 26,688        26,593 of 26,688
 =============================  ======================  ======================
 
-* The wire length grew by 57 um, the new net's wire from the tie pair's row
-  down to the ID register's readers in row 0.
+* The wire length grew by 57 um with the three rerouted nets, most of it the
+  new net's wire from the tie pair's row down to its readers in row 0.
 * Setup moved by 0.2 ps on the same path, within the spread of a
   re-extraction: the rerouted nets are constant and carry no timed path.
 * The synthesised cells are those of the patched RTL's own synthesis, which
