@@ -547,9 +547,10 @@ Layer      Width (um)  Pitch (um)    Purpose
 M1, M2     0.018       row           cell rails
 M5         0.12        5.4           straps over rows and macros
 M6         0.288       5.4           straps
-M7         0.632       10.8          current up to M8, under the deck's
+M7         0.632       5.4           current up to M8, under the deck's
                                      0.64 um limit
-M8, M9     1.9         10            mesh under the bumps, VSS 5 um from VDD
+M8, M9     1.7         5.556         mesh under the bumps, nine straps to a
+                                     bump pitch, VSS 2.778 um from VDD
 =========  ==========  ============  ========================================
 
 Pitches are per rail. The block draws 196.5 mW at the slow corner in the
@@ -562,6 +563,17 @@ mesh before it goes down. At 10 um per rail, 1.9 um is the widest strap that
 keeps the 1 um spacing of wide metal. Each bump is a 16 um pad over an M9
 strap of its own rail, and the sign-off feeds it at up to eight points 2 um
 apart along that strap.
+
+Release 1.2 doubles the M7 straps and puts nine M8 and M9 straps of 1.7 um to
+each bump pitch in place of five of 1.9 um, 1.6 times the mesh's metal. The
+pitch must divide the 50 um bump pitch, and the two rails' bumps, 25 um
+apart, must land on straps of their own rail, so 25 um is an odd number of
+half pitches. At 5.556 um the strap can be 1.7 um wide with 1.08 um between
+rails. The current of the logic band and of the macro row's top travels up to
+30 um on M9 to a bump row, and with release 1.1's mesh the first gated layout
+still dropped 2.20% on VSS in the BIST window (power notes, section
+"Release 1.2"). The mesh is drawn with an offset of 1.111 um, which puts the
+bump columns on strap centres, and the signal pins do not move.
 
 The static drop must stay within 3% of VDD at 1.25 times the peak workload's
 power. The drop scales with the current, so the sign-off holds it to 2.4% at
@@ -709,6 +721,38 @@ The testbench keeps the expected revision in a package of its own, because
 the flat synthesised and final netlists have no parameter that it could read.
 A revision change therefore changes the RTL parameter and that package
 together.
+
+Release 1.2 makes the second RTL change after the freeze: clock gates on idle
+macros and stopped registers, and revision 3 (IDCODE ``0x35DE0001``, ID
+``0x5DE0_0300``). Its reason is the static drop of release 1.1, which the
+sign-off put at 2.44% on VSS over the streaming busy window of the power
+notes, above the limit of 2.4%, and the power of both workloads, about
+200 mW, of which 82 mW went to the macros' clock pins whether accessed or
+not. The gates are kit cells (``ICGx1_ASAP7_75t_R`` in ``sde_icg``), and no
+function changes:
+
+===============================  =====  ===========================================
+Gated branch                     Gates  Enable
+===============================  =====  ===========================================
+each SRAM macro                  20     the access that the macro samples
+each macro's read register       20     a read in the cycle before
+each reader's head and next      64     the word register's own load
+word
+input packing, pending word,     4      a stored pixel, a full word, the write
+write data copies                       command
+each eye, the filter pipes       3      a column entering or in flight up to
+                                        stage 18
+lane inputs and tag delay, each  5      a result column entering or in flight
+lane, selector and confidence           ahead of the result word
+output queue and staging         2      a result arriving or queued, a word
+                                        staged or entering
+===============================  =====  ===========================================
+
+Every gate is also open while the core reset is applied and while
+``scan_en`` is high (its ``SE`` pin). The valid chains, the sequencer, the
+BIST engine and the macros' BIST port registers and checkers stay on the free
+clock. 22,912 of the 26,707 registers sit behind a gate. The locked testbench
+judges that the function is unchanged.
 
 The outline was derived at the first freeze from a start utilisation of 62%
 over the synthesised cells and the 20 macros (62.0% at ``e2e6be5``), and it is

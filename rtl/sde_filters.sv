@@ -2,6 +2,7 @@
 module sde_filters (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   // COLUMN STREAM
   input  logic              col_valid,
@@ -55,7 +56,39 @@ module sde_filters (
       valid <= {valid[18:1], col_valid};
   end
 
-  always_ff @(posedge clk) begin
+  // CLOCK GATES
+  // The unit is clocked while a slot enters or is in flight up to stage 18,
+  // which loads the result column of stage 19. Only the valid chain runs on
+  // the free clock.
+  logic busy;
+  logic pipe_clk;
+  logic left_clk;
+  logic right_clk;
+
+  assign busy = col_valid || valid[18:1] != '0 || !rst_n;
+
+  sde_icg u_pipe_icg (
+    .clk     (clk),
+    .en      (busy),
+    .test_en (scan_en),
+    .gclk    (pipe_clk)
+  );
+
+  sde_icg u_left_icg (
+    .clk     (clk),
+    .en      (busy),
+    .test_en (scan_en),
+    .gclk    (left_clk)
+  );
+
+  sde_icg u_right_icg (
+    .clk     (clk),
+    .en      (busy),
+    .test_en (scan_en),
+    .gclk    (right_clk)
+  );
+
+  always_ff @(posedge pipe_clk) begin
     x_1               <= col_x;
     width_1           <= col_width;
     row_first_1       <= col_row_first;
@@ -77,7 +110,7 @@ module sde_filters (
 
   assign row_end = x_1 == {1'b0, width_1, 4'hF};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     row_start_pipe[18:2] <= row_start_pipe[17:1];
     base_pipe[19:2]      <= base_pipe[18:1];
     tau_pipe[14:2]       <= tau_pipe[13:1];
@@ -89,7 +122,7 @@ module sde_filters (
 
   // RESULT COLUMN
   // Counts the slots of the row from X = 0, offset so that it gives x = X - 16.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     if (valid[18])
       flt_x <= row_start_pipe[18] ? 12'hFF0 : flt_x + 12'd1;
   end
@@ -103,7 +136,7 @@ module sde_filters (
 
   // EYES
   sde_eye u_left (
-    .clk            (clk),
+    .clk            (left_clk),
     .in_valid       (valid[1]),
     .row_start      (row_start_pipe[1]),
     .window_full    (window_full_1),
@@ -124,7 +157,7 @@ module sde_filters (
   );
 
   sde_eye u_right (
-    .clk            (clk),
+    .clk            (right_clk),
     .in_valid       (valid[1]),
     .row_start      (row_start_pipe[1]),
     .window_full    (window_full_1),

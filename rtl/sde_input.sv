@@ -5,6 +5,7 @@ module sde_input
   input  logic         clk,
   input  logic         rst_n,
   input  logic         port_rst_n,       // copy of rst_n for the port
+  input  logic         scan_en,
   input  logic         clear,
   input  logic         clear_next,
   input  logic         hold_next,
@@ -261,18 +262,36 @@ module sde_input
       word_last <= !word_last && pack_word + 8'd2 == desc_width[receive_index];
   end
 
-  always_ff @(posedge clk) begin
-    if (store) begin
-      pack_left  <= {head_left, pack_left[119:8]};
-      pack_right <= {head_right, pack_right[119:8]};
-    end
-    if (store && word_full) begin
-      pending_left     <= {head_left, pack_left};
-      pending_right    <= {head_right, pack_right};
-      pending_row      <= pack_row;
-      pending_word     <= pack_word;
-      pending_last     <= word_last;
-    end
+  // The shift register loads with each stored pixel and the pending word with
+  // each full one, each through its own clock gate.
+  logic pack_clk;
+  logic pending_clk;
+
+  sde_icg u_pack_icg (
+    .clk     (clk),
+    .en      (store | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (pack_clk)
+  );
+
+  sde_icg u_pending_icg (
+    .clk     (clk),
+    .en      ((store && word_full) | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (pending_clk)
+  );
+
+  always_ff @(posedge pack_clk) begin
+    pack_left  <= {head_left, pack_left[119:8]};
+    pack_right <= {head_right, pack_right[119:8]};
+  end
+
+  always_ff @(posedge pending_clk) begin
+    pending_left  <= {head_left, pack_left};
+    pending_right <= {head_right, pack_right};
+    pending_row   <= pack_row;
+    pending_word  <= pack_word;
+    pending_last  <= word_last;
   end
 
   // WRITE ISSUE
@@ -314,10 +333,19 @@ module sde_input
   // pairs, to keep the 128-bit bus off the long wire into the macros. A copy
   // loads with the write command and holds until the next one, well past the
   // macro's write one cycle after the port registers.
-  always_ff @(posedge clk) begin
-    if (write_valid) begin
-      write_data_left  <= {2{pending_left}};
-      write_data_right <= {2{pending_right}};
+  for (genvar copy = 0; copy < 2; copy++) begin : g_copy
+    logic copy_clk;
+
+    sde_icg u_copy_icg (
+      .clk     (clk),
+      .en      (write_valid | ~rst_n),
+      .test_en (scan_en),
+      .gclk    (copy_clk)
+    );
+
+    always_ff @(posedge copy_clk) begin
+      write_data_left[copy]  <= pending_left;
+      write_data_right[copy] <= pending_right;
     end
   end
 

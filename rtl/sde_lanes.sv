@@ -6,6 +6,7 @@ module sde_lanes
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   // FILTER STREAM
   input  logic              flt_valid,
@@ -48,13 +49,36 @@ module sde_lanes
 
   assign out_valid = valid[LATENCY];
 
+  // CLOCK GATES
+  // Every register below the valid chain is clocked while a result column
+  // enters or is in flight ahead of the result word.
+  logic busy;
+  logic input_clk;
+  logic select_clk;
+
+  assign busy = (flt_valid && flt_res) || valid[LATENCY-1:0] != '0 || !rst_n;
+
+  sde_icg u_input_icg (
+    .clk     (clk),
+    .en      (busy),
+    .test_en (scan_en),
+    .gclk    (input_clk)
+  );
+
+  sde_icg u_select_icg (
+    .clk     (clk),
+    .en      (busy),
+    .test_en (scan_en),
+    .gclk    (select_clk)
+  );
+
   // INPUT REGISTER
   logic [EYE-1:0] left_in;
   logic [EYE-1:0] right_in;
   logic [8:0]     column;                                    // x / 8
   logic [TAG-1:0] tag_in;                                    // {sof, eol, eof, base}
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge input_clk) begin
     left_in  <= {flt_cl, flt_sl, flt_rho2l, flt_rell};
     right_in <= {flt_cr, flt_sr, flt_rho2r, flt_relr};
     column   <= flt_x[11:3];
@@ -81,7 +105,7 @@ module sde_lanes
     .WIDTH (TAG),
     .DEPTH (LANE_STAGES)
   ) u_tag_delay (
-    .clk   (clk),
+    .clk   (input_clk),
     .shift (1'b1),
     .din   (tag_in),
     .dout  (tag_delayed)
@@ -96,6 +120,14 @@ module sde_lanes
     logic [17:0]       score;
     logic [17:0]       sum;
     logic signed [7:0] residual;
+    logic              lane_clk;
+
+    sde_icg u_icg (
+      .clk     (clk),
+      .en      (busy),
+      .test_en (scan_en),
+      .gclk    (lane_clk)
+    );
 
     // Left eye hop and right delay section
     if (k == 0) begin : g_first
@@ -103,7 +135,7 @@ module sde_lanes
       assign right = right_in;
       assign open  = lead_open;
     end else begin : g_next
-      always_ff @(posedge clk) begin
+      always_ff @(posedge lane_clk) begin
         if (valid[k-1]) begin
           left <= g_lane[k-1].left;
           open <= g_lane[k-1].open[LANES-1:k];
@@ -114,7 +146,7 @@ module sde_lanes
         .WIDTH (EYE),
         .DEPTH (9)
       ) u_section (
-        .clk   (clk),
+        .clk   (lane_clk),
         .shift (valid[k-1]),
         .din   (g_lane[k-1].right),
         .dout  (right)
@@ -122,7 +154,7 @@ module sde_lanes
     end
 
     sde_lane u_lane (
-      .clk      (clk),
+      .clk      (lane_clk),
       .cl       (left[EYE-1 -: 9]),
       .sl       (left[EYE-10 -: 9]),
       .rho2l    (left[EYE-19 -: 17]),
@@ -153,7 +185,7 @@ module sde_lanes
         .INDEX (0),
         .TAG   (TAG)
       ) u_select (
-        .clk              (clk),
+        .clk              (select_clk),
         .best_found_in    (1'b0),
         .best_score_in    (18'd0),
         .best_sum_in      (18'd0),
@@ -176,7 +208,7 @@ module sde_lanes
         .INDEX (k),
         .TAG   (TAG)
       ) u_select (
-        .clk              (clk),
+        .clk              (select_clk),
         .best_found_in    (g_select[k-1].found),
         .best_score_in    (g_select[k-1].score),
         .best_sum_in      (g_select[k-1].sum),
@@ -213,7 +245,7 @@ module sde_lanes
   sde_conf #(
     .TAG (TAG)
   ) u_conf (
-    .clk      (clk),
+    .clk      (select_clk),
     .found    (g_select[LANES-1].found),
     .score    (g_select[LANES-1].score),
     .sum      (g_select[LANES-1].sum),

@@ -6,6 +6,7 @@ module sde_lb_pair
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // COMMAND CHAIN
   input  command_t     command_in,
@@ -301,6 +302,7 @@ module sde_lb_pair
   sde_lb_reader u_reader_a_left (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .flush      (stage.flush),
     .load       (load_a_left[2]),
     .load_zero  (zero_a_left_pipe[2]),
@@ -315,6 +317,7 @@ module sde_lb_pair
   sde_lb_reader u_reader_a_right (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .flush      (stage.flush),
     .load       (load_a_right[2]),
     .load_zero  (zero_a_right_pipe[2]),
@@ -329,6 +332,7 @@ module sde_lb_pair
   sde_lb_reader u_reader_b_left (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .flush      (stage.flush),
     .load       (load_b_left[2]),
     .load_zero  (zero_b_left_pipe[2]),
@@ -343,6 +347,7 @@ module sde_lb_pair
   sde_lb_reader u_reader_b_right (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .flush      (stage.flush),
     .load       (load_b_right[2]),
     .load_zero  (zero_b_right_pipe[2]),

@@ -2,6 +2,7 @@
 module sde_lb_reader (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         flush,
   input  logic         load,
   input  logic         load_zero,
@@ -36,22 +37,43 @@ module sde_lb_reader (
 
   // WORDS
   // The head word stays in place and the column's low bits pick the pixel, so
-  // a word register changes only once per 16 slots.
-  always_ff @(posedge clk) begin
+  // a word register changes only once per 16 slots. Each word register has a
+  // clock gate of its own, enabled in exactly the cycles in which it loads.
+  logic head_load;
+  logic next_load;
+  logic head_clk;
+  logic next_clk;
+
+  assign head_load = drop || (load && !head_valid);
+  assign next_load = load && (drop ? next_valid : head_valid);
+
+  sde_icg u_head_icg (
+    .clk     (clk),
+    .en      (head_load | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (head_clk)
+  );
+
+  sde_icg u_next_icg (
+    .clk     (clk),
+    .en      (next_load | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (next_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
     if (drop && next_valid) begin
       head      <= next;
       head_zero <= next_zero;
-    end else if (drop || (load && !head_valid)) begin
+    end else begin
       head      <= load_data;
       head_zero <= load_zero;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load && (drop ? next_valid : head_valid)) begin
-      next      <= load_data;
-      next_zero <= load_zero;
-    end
+  always_ff @(posedge next_clk) begin
+    next      <= load_data;
+    next_zero <= load_zero;
   end
 
   // PIXEL

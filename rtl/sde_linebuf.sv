@@ -5,6 +5,7 @@ module sde_linebuf
   input  logic         clk,
   input  logic         rst_n,
   input  logic         port_rst_n,
+  input  logic         scan_en,
 
   // PIXEL INPUT
   input  logic         pix_valid,
@@ -103,6 +104,7 @@ module sde_linebuf
     .clk              (clk),
     .rst_n            (rst_n),
     .port_rst_n       (port_rst_n),
+    .scan_en          (scan_en),
     .clear            (clear),
     .clear_next       (clear_next),
     .hold_next        (bist_hold),
@@ -212,6 +214,7 @@ module sde_linebuf
     ) u_pair (
       .clk           (clk),
       .rst_n         (rst_n),
+      .scan_en       (scan_en),
       .command_in    (i == 7 ? command : chain[(i + 1) % 8]),
       .command_out   (chain[i]),
       .column_in     (i == 7 ? column_t'('0) : column[(i + 1) % 8]),
@@ -231,6 +234,8 @@ module sde_linebuf
 
     sde_sram_lb u_left (
       .clk          (clk),
+      .rst_n        (rst_n),
+      .scan_en      (scan_en),
       .ce           (left_ce),
       .we           (left_we),
       .addr         (left_address),
@@ -248,6 +253,8 @@ module sde_linebuf
 
     sde_sram_lb u_right (
       .clk          (clk),
+      .rst_n        (rst_n),
+      .scan_en      (scan_en),
       .ce           (right_ce),
       .we           (right_we),
       .addr         (right_address),

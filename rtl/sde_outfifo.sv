@@ -3,6 +3,7 @@ module sde_outfifo (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        port_rst_n,        // copy of rst_n for res_valid
+  input  logic        scan_en,
 
   // LANE RESULTS
   input  logic        out_valid,
@@ -113,12 +114,27 @@ module sde_outfifo (
     pack_kept_data[2] = pack_data[2];
   end
 
+  // The queue's words are clocked while a result arrives or one is queued.
+  logic pack_clk;
+
+  sde_icg u_pack_icg (
+    .clk     (clk),
+    .en      (pack_push || pack_valid != 3'b000 || !rst_n),
+    .test_en (scan_en),
+    .gclk    (pack_clk)
+  );
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < 3; i++) begin
       if (!rst_n || fifo_clear)
         pack_valid[i] <= 1'b0;
       else
         pack_valid[i] <= pack_kept_valid[i] | (pack_push & (i == 0 || pack_kept_valid[i-1]));
+    end
+  end
+
+  always_ff @(posedge pack_clk) begin
+    for (int i = 0; i < 3; i++) begin
       if (pack_kept_valid[i])
         pack_data[i] <= pack_kept_data[i];
       else if (i == 0 || pack_kept_valid[i-1])
@@ -164,6 +180,8 @@ module sde_outfifo (
 
     sde_sram_fifo u_sram (
       .clk          (clk),
+      .rst_n        (rst_n),
+      .scan_en      (scan_en),
       .ce           (bank_write | bank_read),
       .we           (bank_write),
       .addr         (bank_addr),
@@ -216,14 +234,29 @@ module sde_outfifo (
     grown_data[STAGES]  = stage_data[STAGES-1];
   end
 
+  // The staging words are clocked while a word is staged or enters. res_data
+  // then holds the last word while res_valid is low.
+  logic stage_clk;
+
+  sde_icg u_stage_icg (
+    .clk     (clk),
+    .en      (stage_valid != '0 || stage_count_in != 2'd0 || !rst_n),
+    .test_en (scan_en),
+    .gclk    (stage_clk)
+  );
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < STAGES; i++) begin
       if (!rst_n || fifo_clear)
         stage_valid[i] <= 1'b0;
       else
         stage_valid[i] <= pop ? grown_valid[i+1] : grown_valid[i];
-      stage_data[i] <= pop ? grown_data[i+1] : grown_data[i];
     end
+  end
+
+  always_ff @(posedge stage_clk) begin
+    for (int i = 0; i < STAGES; i++)
+      stage_data[i] <= pop ? grown_data[i+1] : grown_data[i];
   end
 
   // The synchronised reset closes the port a cycle before the flops clear.

@@ -1,6 +1,8 @@
 // Output FIFO memory: one fakeram_256x64 with its BIST multiplexer, read register and checker.
 module sde_sram_fifo (
   input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         ce,
   input  logic         we,
   input  logic [7:0]   addr,
@@ -58,17 +60,44 @@ module sde_sram_fifo (
       ram_wdata[group*32 +: 32] = test_own[group] ? {16{test_odd[group], test_even[group]}} : wdata[group*32 +: 32];
   end
 
+  // MACRO CLOCK GATE
+  // The macro sees only the edges at which it is accessed. The gate's enable is
+  // the access itself, which the macro samples on the same edge.
+  logic ram_clk;
+
+  sde_icg u_macro_icg (
+    .clk     (clk),
+    .en      (ram_ce | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (ram_clk)
+  );
+
   fakeram_256x64 u_ram (
     .rd_out  (ram_rdata),
     .addr_in (ram_addr),
     .we_in   (ram_we),
     .wd_in   (ram_wdata),
-    .clk     (clk),
+    .clk     (ram_clk),
     .ce_in   (ram_ce)
   );
 
   // READ REGISTER
+  // Loads only in the cycle after a read, through its own gate.
+  logic read_done;
+  logic read_clk;
+
   always_ff @(posedge clk) begin
+    read_done <= ram_ce & ~ram_we;
+  end
+
+  sde_icg u_read_icg (
+    .clk     (clk),
+    .en      (read_done | ~rst_n),
+    .test_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     rdata <= ram_rdata;
   end
 

@@ -54,7 +54,7 @@ module suhl_sde #(
   output logic [15:0] scan_out
 );
 
-  localparam logic [3:0] REVISION = 4'd2;  // release 1.1
+  localparam logic [3:0] REVISION = 4'd3;  // release 1.2
 
   // RESETS AND REGISTER CLOCK
   logic       core_rst_n;
@@ -172,6 +172,7 @@ module suhl_sde #(
     .clk           (clk),
     .rst_n         (core_rst_n),
     .port_rst_n    (port_rst_n[0]),
+    .scan_en       (scan_en),
     .pix_valid     (pix_valid),
     .pix_ready     (pix_ready),
     .pix_data      (pix_data),
@@ -219,6 +220,7 @@ module suhl_sde #(
   sde_filters u_filters (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .col_valid     (col_valid),
     .col_x         (col_x),
     .col_width     (col_width),
@@ -254,6 +256,7 @@ module suhl_sde #(
   ) u_lanes (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .flt_valid (flt_valid),
     .flt_res   (flt_res),
     .flt_x     (flt_x),
@@ -278,6 +281,7 @@ module suhl_sde #(
     .clk           (clk),
     .rst_n         (core_rst_n),
     .port_rst_n    (port_rst_n[1]),
+    .scan_en       (scan_en),
     .out_valid     (out_valid),
     .out_data      (out_data),
     .res_valid     (res_valid),
