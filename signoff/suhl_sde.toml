@@ -1,10 +1,20 @@
-include = ["signoff/suhl_sde.limits.toml", "signoff/power_sources.toml"]
+include = ["signoff/suhl_sde.limits.toml", "signoff/power_sources.toml", "signoff/workload_$workload.toml"]
 design = "design.json"
 
+# One variant for each workload of the power notes: the power and the static
+# drop are computed on its busy window, and each variant is held to the
+# targets. Run with -D workload=bist for the second. -D build=FOLDER reads the
+# layout of another build folder than make's default.
+name = "suhl_sde-$workload"
+
+[vars]
+workload = "stream"
+build = "build/suhl_sde"
+
 [files]
-synth = "build/suhl_sde/synth.v"
-def = "build/suhl_sde/final.def"
-gds = "build/suhl_sde/final.gds"
+synth = "$build/synth.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
 
 # MODES
 [[mode]]
@@ -93,11 +103,11 @@ reason = "fail and aborted bits are static while done is set, and the synchronis
 # points under each bump pad. The committed copy must equal the one built.
 [[rebuilt]]
 committed = "signoff/power_sources.toml"
-built = "build/suhl_sde/power_sources.toml"
+built = "$build/power_sources.toml"
 
 # PIN ORDER
 # The pins and scan stitch stages write the pin order of the layout. The
 # committed copy, which chip integration takes, must equal the one built.
 [[rebuilt]]
 committed = "flow/pin_order.txt"
-built = "build/suhl_sde/pin_order.txt"
+built = "$build/pin_order.txt"
