@@ -15,9 +15,10 @@ proc snap {value step} { expr {$step * floor($value / $step + 1e-6)} }
 # Bus brackets in instance names are escaped in the database.
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  if {![[$inst getMaster] isBlock]} continue
   if {[regexp {g_row\\?\[(\d+)\\?\]\.u_(left|right)\.} $name -> row side]} {
     set line_buffer($row,$side) $name
-  } elseif {[regexp {g_bank\\?\[(\d+)\\?\]\.} $name -> bank] && [[$inst getMaster] isBlock]} {
+  } elseif {[regexp {g_bank\\?\[(\d+)\\?\]\.} $name -> bank]} {
     set fifo($bank) $name
   }
 }
@@ -83,5 +84,12 @@ foreach {first second} $facing {
   create_blockage -soft -region [list \
     [expr {[$west xMax] / $dbu}] [expr {[$west yMin] / $dbu}] [expr {[$east xMin] / $dbu}] [expr {[$east yMax] / $dbu}]]
 }
+
+# WEST END
+# The 2.16 um between the core's west edge and the first macro holds only the
+# rows' end cells. Global placement had put stray cells there, which
+# legalisation then moved to the top of the first pin channel, 40 um and more
+# from any other scan flop, so a soft blockage keeps it out.
+create_blockage -soft -region [list $core_left $lb_y $row_left $core_top]
 
 save_stage macros

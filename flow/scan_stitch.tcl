@@ -100,6 +100,21 @@ foreach inst [$block getInsts] {
   }
   lassign [centre $inst] x y
   set clock [[$inst findITerm CLK] getNet]
+
+  # A branch behind a unit's clock gate is the same clock as the tree that
+  # feeds the gate, balanced against it and open in shift, so it needs no
+  # lockup latch. The gate of reg_clk is followed no further, because reg_clk
+  # is a clock of its own.
+  while 1 {
+    set driver ""
+    foreach iterm [$clock getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm; break }
+    }
+    if {$driver eq ""} break
+    set gate [$driver getInst]
+    if {![string match ICG* [[$gate getMaster] getName]] || [$gate getName] eq "u_reg_icg.u_cell"} break
+    set clock [[$gate findITerm CLK] getNet]
+  }
   lappend elements [list [$inst getName] $x $y [$clock getName] $scan_input [$inst findITerm QN]]
 }
 set total [llength $elements]
@@ -247,6 +262,44 @@ foreach {inst prefix} $first_stages {
   set index [lsearch -exact -index 0 $slice($away) $name]
   lappend slice($home) [lindex $slice($away) $index]
   set slice($away) [lreplace $slice($away) $index $index]
+}
+
+# PINS UNDER THEIR SLICES
+# The scan pins keep the places of the committed pin order, while the slice
+# edges follow the placement. Where a pin lies beyond its slice, the slice
+# takes the neighbour's element nearest the pin and gives back its own element
+# nearest that neighbour, so chain lengths stay as they were.
+proc pin_x {name} {
+  set box [lindex [[lindex [[port $name] getBPins] 0] getBoxes] 0]
+  expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}
+}
+
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  foreach name [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+    set x [pin_x $name]
+    set xs [lmap member $slice($chain) { lindex $member 1 }]
+    if {$x < [tcl::mathfunc::min {*}$xs] - 1.0 && $chain > 0} {
+      set other [expr {$chain - 1}]
+    } elseif {$x > [tcl::mathfunc::max {*}$xs] + 1.0 && $chain < $scan_chains - 1} {
+      set other [expr {$chain + 1}]
+    } else {
+      continue
+    }
+    set taken [lindex [lsort -real -index 0 [lmap member $slice($other) {
+      if {[regexp {sync\.} [lindex $member 0]]} continue
+      list [expr {abs([lindex $member 1] - $x) + [lindex $member 2]}] $member
+    }]] 0 1]
+    set given [lindex [lsort -real -index 0 [lmap member $slice($chain) {
+      if {[regexp {sync\.} [lindex $member 0]]} continue
+      list [expr {abs([lindex $member 1] - $x)}] $member
+    }]] 0 1]
+    set slice($other) [lsearch -all -inline -not -exact $slice($other) $taken]
+    set slice($chain) [lsearch -all -inline -not -exact $slice($chain) $given]
+    lappend slice($chain) $taken
+    lappend slice($other) $given
+    puts [format "scan stitch: %s at %.1f um, [lindex $taken 0] from slice %d, [lindex $given 0] given back" \
+      $name $x $other]
+  }
 }
 
 # Orders one band's share of a slice: by clock net, starting with the clock

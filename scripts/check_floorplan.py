@@ -14,6 +14,7 @@ STREAM_EAST = re.compile(r"^res_")
 SUPPLIES = {"VDD", "VSS"}
 FIRST_STAGE = re.compile(r"sync\.meta\$")
 SPARE = "spare_"
+REGISTER_CLOCK_GATE = "u_reg_icg.u_cell"
 
 
 # SETTINGS AND VIEWS
@@ -286,6 +287,20 @@ class Checker:
                         return found
             return None
 
+        gate_output = {}                   # net -> the clock gate that drives it
+        for inst, pins in driver_net.items():
+            if masters.get(inst, "").startswith("ICG") and "GCLK" in pins:
+                gate_output[pins["GCLK"]] = inst
+
+        def root_clock(net):
+            # A unit's gated branch is the clock that feeds its gate, and
+            # reg_clk behind u_reg_icg is a clock of its own.
+            seen = set()
+            while net in gate_output and gate_output[net] != REGISTER_CLOCK_GATE and net not in seen:
+                seen.add(net)
+                net = driver_net[gate_output[net]].get("CLK")
+            return net
+
         def reaches_port(net, port, seen):
             # Through buffers, and through the gate that holds scan_out low
             # outside scan mode.
@@ -330,7 +345,7 @@ class Checker:
                 if masters[name].startswith("DLL"):
                     previous = None
                     continue
-                clock = driver_net[name].get("CLK")
+                clock = root_clock(driver_net[name].get("CLK"))
                 if previous is not None and clock != previous[1] and not self.routed:
                     missing_latches.append(f"{previous[0]} -> {name}")
                 previous = (name, clock)
