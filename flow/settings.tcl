@@ -44,9 +44,13 @@ set tap_distance      25
 set rail_width        0.018
 set m5_width 0.12 ;  set m5_pitch 5.4 ;  set m5_offset 0.300
 set m6_width 0.288;  set m6_pitch 5.4 ;  set m6_offset 0.513
-set m7_width 0.632; set m7_pitch 10.8;  set m7_offset 2.7   ;# the deck allows M7 0.64 um wide at most
-set top_width         1.9      ;# M8 and M9 mesh, each rail's straps top_pitch apart
-set top_pitch         10.0
+set m7_width 0.632; set m7_pitch 5.4 ;  set m7_offset 2.7   ;# the deck allows M7 0.64 um wide at most
+# The M8 and M9 mesh carries the band's current to the bump rows, up to 30 um
+# away. Each rail's straps stand top_pitch apart, nine to a bump pitch, and
+# top_offset puts a strap of each rail under every bump of that rail.
+set top_width         1.7
+set top_pitch         5.556
+set top_offset        1.111
 set bump_pitch        50.0
 set bump_first        {17.16 17.16} ;# first VDD bump on the die, over a VDD strap
 set bump_pad          16.0
@@ -81,6 +85,7 @@ set spare_group_rows {
   {SDFHx1_ASAP7_75t_R INVx1_ASAP7_75t_R NAND2xp5_ASAP7_75t_R NOR2xp33_ASAP7_75t_R AOI22xp5_ASAP7_75t_R OAI22xp5_ASAP7_75t_R TIELOx1_ASAP7_75t_R}
 }
 set spare_reach       16.0     ;# from a cell of the band to its nearest group
+set spare_clock_reach 60.0     ;# from a group's centre to its nearest ungated clk leaf
 
 # PLACEMENT
 set place_density     0.70
