@@ -192,7 +192,7 @@ $(HANDOFF)/$(TOP)_spares.txt: $(BUILD)/final.odb scripts/handoff.py
 # committed copy flow/pin_order.txt equal to it, as it holds every committed
 # view.
 check-pin-order: $(BUILD)/scan_stitch.odb
-	signoff run signoff/$(TOP).toml --only rebuilt --out build/signoff/rebuilt
+	signoff run signoff/$(TOP).toml -D build=$(BUILD) --only rebuilt --out build/signoff/rebuilt
 
 # VIEW CHECK
 # The boundary of the functional constraints is timed on the final netlist
@@ -278,7 +278,8 @@ gds-fault: $(BUILD)/final.odb
 # SIGN-OFF
 # The routed design and its GDS, the floorplan and scan checks on the placed
 # and the routed design, then every check of the sign-off beside the project's
-# own checks on the final netlist and the power of both workloads.
+# own checks on the final netlist and the power of both workloads. The
+# sign-off runs once for each workload's variant, one after the other.
 # Those read only finished files of the build, so they run in the background.
 # Outside ci, because the whole sign-off takes over an hour at full size.
 # SIGNOFF_ARGS takes --record or --release. Six jobs peaked at about 12 GB.
@@ -288,19 +289,20 @@ OWN_CHECKS = scan-sim scan-sim-fault bist-sim bist-sim-fault x-check x-check-fau
 
 .PHONY: signoff
 signoff: final report gds gds-fault check-routed-slack check-floorplan check-floorplan-fault check-final \
-         check-slvt-fault check-spares check-spares-fault handoff
+         check-slvt-fault check-spares check-spares-fault check-spares-gated-fault handoff
 	@mkdir -p $(BUILD)/logs
 	@$(MAKE) --no-print-directory $(OWN_CHECKS) > $(BUILD)/logs/own_checks.log 2>&1 & checks=$$!; \
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); verdict=$$?; \
+	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); stream=$$?; \
+	signoff run signoff/$(TOP).toml -D build=$(BUILD) -D workload=bist -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); bist=$$?; \
 	wait $$checks; own=$$?; \
 	grep -E "PASS|FAIL|as it should|mW" $(BUILD)/logs/own_checks.log; \
 	echo "own checks: exit $$own, log $(BUILD)/logs/own_checks.log"; \
-	test $$verdict -eq 0 && test $$own -eq 0
+	test $$stream -eq 0 && test $$bist -eq 0 && test $$own -eq 0
 
 # CHECKS
-SIGNOFF_EARLY  = signoff run signoff/$(TOP).toml -j $(THREADS) --early $(BUILD)/detail_place.def \
+SIGNOFF_EARLY  = signoff run signoff/$(TOP).toml -D build=$(BUILD) -j $(THREADS) --early $(BUILD)/detail_place.def \
                  --out build/signoff/early
-SIGNOFF_LAYOUT = signoff run signoff/$(TOP).toml --only placement,macros,grid,size,structure,routing,rebuilt \
+SIGNOFF_LAYOUT = signoff run signoff/$(TOP).toml -D build=$(BUILD) --only placement,macros,grid,size,structure,routing,rebuilt \
                  --out build/signoff/layout
 
 early: $(BUILD)/detail_place.odb
@@ -345,7 +347,7 @@ check-floorplan-fault: $(BUILD)/detail_place.odb
 	done
 
 # Spare groups and revision ties of the routed design.
-.PHONY: check-spares check-spares-fault
+.PHONY: check-spares check-spares-fault check-spares-gated-fault
 CHECK_SPARES = python3 scripts/check_spares.py --settings flow/settings.tcl --record $(BUILD)/scan_chains.txt
 
 check-spares: $(BUILD)/final.odb
@@ -365,6 +367,23 @@ check-spares-fault: $(BUILD)/final.odb
 	  echo "check_spares.py failed on the moved spare input, as it should"; \
 	else \
 	  cat $(BUILD)/faults/moved_input.log; echo "check_spares.py failed for another reason"; exit 1; \
+	fi
+
+# The checker must fail on a final DEF in which the whole clk tree hangs off
+# the output of the clock gate u_lanes.u_select_icg, which then takes its
+# clock from the clk pin, so that no group has an ungated clk leaf.
+check-spares-gated-fault: $(BUILD)/final.odb
+	@mkdir -p $(BUILD)/faults
+	sed -f tests/spares/gated_leaves.sed $(BUILD)/final.def > $(BUILD)/faults/gated_leaves.def
+	@if cmp -s $(BUILD)/faults/gated_leaves.def $(BUILD)/final.def; then \
+	  echo "tests/spares/gated_leaves.sed changed nothing"; exit 1; \
+	elif $(CHECK_SPARES) --def $(BUILD)/faults/gated_leaves.def > $(BUILD)/faults/gated_leaves.log; then \
+	  echo "check_spares.py passed a group without an ungated clk leaf in reach"; exit 1; \
+	elif grep -q "^FAIL  spare clock reach: 0 of 81 groups .*; 0 ungated leaves" $(BUILD)/faults/gated_leaves.log; then \
+	  grep "^FAIL  spare clock reach" $(BUILD)/faults/gated_leaves.log; \
+	  echo "check_spares.py failed on the gated clock leaves, as it should"; \
+	else \
+	  cat $(BUILD)/faults/gated_leaves.log; echo "check_spares.py failed for another reason"; exit 1; \
 	fi
 
 clean:

@@ -35,7 +35,7 @@ ci-layout: place
 ci-routed: final report gds
 	@$(SIGNOFF_LAYOUT) > $(CI_OUT)/layout.log 2>&1 & job=$$!; \
 	$(MAKE) --no-print-directory gds-fault equiv check-routed-slack check-final check-slvt-fault \
-	  check-spares check-spares-fault ci-netsim; status=$$?; \
+	  check-spares check-spares-fault check-spares-gated-fault ci-netsim; status=$$?; \
 	wait $$job || status=1; \
 	echo "== sign-off of the routed design"; \
 	cat $(CI_OUT)/layout.log; exit $$status

@@ -12,6 +12,10 @@ SPARE = re.compile(r"^spare_g(\d+)_([A-Za-z0-9]+)_(\d+)$")
 REVISION = re.compile(r"^u_rev\.g_bit\[(\d+)\]\.u_(high|low)$")
 LINE_BUFFER = re.compile(r"\.g_row\[(\d+)\]\.u_(left|right)\.")
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
+REGISTER = re.compile(r"^(DFF|SDF|ASYNC)")    # flops, latches excluded
+CLOCK_CELL = re.compile(r"^(BUF|INV|CKINV|HB)")
+CLOCK_GATE = re.compile(r"^ICG")
+CLOCK_PORT = "clk"
 REVISION_BITS = 4
 REVISION_SPREAD_UM = 5.0    # between the centres of any two revision ties
 GAP_MARGIN_UM = 2.0         # on top of a back gap's half-height
@@ -482,6 +486,121 @@ class Checker:
                     f"{len(on_clock)} spare pins on {len(clocks)} clock nets ({tree} tree nets)"
                     + (f", first {on_clock[0]}" if on_clock else ""))
 
+    # Clock leaves for spare flops
+    # A spare flop in a metal-only fix takes its clock from a leaf of the
+    # branch its logic runs on, and control logic needs a leaf that no clock
+    # gate stops. A leaf is a net at the clock pin of a register that is no
+    # spare. The walk back from it may pass buffers, inverters and ICGs only.
+    def master(self, name):
+        if name not in self.design.components:
+            fail(f"{self.design.path}: net member {name} is no component")
+        return self.design.components[name][0]
+
+    def direction(self, name, pin):
+        master = self.master(name)
+        if master not in self.pins:
+            fail(f"no LEF view of {master} ({name})")
+        return self.pins[master].get(pin)
+
+    def trace_clock(self, leaf):
+        net = leaf
+        gated = False
+        seen = set()
+        while True:
+            if net in seen:
+                return f"a loop through {net}", gated
+            seen.add(net)
+            members = self.design.nets[net]
+            drivers = [(name, pin) for name, pin in members
+                       if name != "PIN" and self.direction(name, pin) == "OUTPUT"]
+            ports = [pin for name, pin in members if name == "PIN"]
+            if len(drivers) > 1:
+                return f"{len(drivers)} drivers on {net}", gated
+            if not drivers:
+                if len(ports) != 1:
+                    return f"no driver on {net}", gated
+                return f"port {ports[0]}", gated
+
+            name = drivers[0][0]
+            master = self.master(name)
+            kind = master_type(master)
+            if CLOCK_GATE.match(kind):
+                gated = True
+                source = "CLK"
+            elif CLOCK_CELL.match(kind):
+                inputs = [pin for pin, direction in self.pins[master].items() if direction == "INPUT"]
+                if len(inputs) != 1:
+                    return f"{name} ({kind}) with {len(inputs)} inputs", gated
+                source = inputs[0]
+            else:
+                return f"{name} ({kind})", gated
+            net = self.design.pin_net.get((name, source))
+            if net is None:
+                return f"{name} {source} open", gated
+
+    def check_clock_reach(self):
+        reach = setting(self.settings, "spare_clock_reach")
+        leaves = sorted(net for net, members in self.design.nets.items()
+                        if any(name != "PIN" and pin == "CLK" and name not in self.spares
+                               and REGISTER.match(master_type(self.master(name)))
+                               for name, pin in members))
+
+        ungated = []
+        gated = Counter()
+        other = Counter()
+        untraced = []
+        for net in leaves:
+            origin, behind_gate = self.trace_clock(net)
+            if origin == f"port {CLOCK_PORT}" and not behind_gate:
+                ungated.append(net)
+            elif origin == f"port {CLOCK_PORT}":
+                gated[CLOCK_PORT] += 1
+            elif origin.startswith("port "):
+                (gated if behind_gate else other)[origin[5:]] += 1
+            else:
+                untraced.append(f"{net} stops at {origin}")
+
+        points = []     # (x, y, leaf net) of every cell on an ungated leaf
+        unplaced = []
+        for net in ungated:
+            for name, _ in self.design.nets[net]:
+                if name == "PIN":
+                    continue
+                if self.design.components[name][4] == "UNPLACED":
+                    unplaced.append(f"{name} on {net}")
+                    continue
+                x, y = self.centre(name)
+                points.append((x, y, net))
+
+        nearest = {}
+        for number in sorted(self.groups):
+            x, y = self.group_centre(number)
+            if points:
+                distance, net = min((math.hypot(px - x, py - y), net) for px, py, net in points)
+                nearest[number] = (distance, net)
+                self.lines.append(f"leaf  spare_g{number:02d}  {distance:6.2f} um  {net}")
+            else:
+                self.lines.append(f"leaf  spare_g{number:02d}  no ungated {CLOCK_PORT} leaf")
+
+        far = sorted(number for number, (distance, _) in nearest.items() if distance > reach)
+        detail = (f"{len(nearest) - len(far)} of {len(self.groups)} groups within {reach:.1f} um "
+                  f"(spare_clock_reach) of an ungated {CLOCK_PORT} leaf")
+        if nearest:
+            number, (distance, net) = max(nearest.items(), key=lambda item: item[1][0])
+            detail += f", largest {distance:.2f} um (spare_g{number:02d} to {net})"
+        kinds = [f"{len(ungated)} ungated leaves"]
+        kinds += [f"{count} behind an ICG on {port}" for port, count in sorted(gated.items())] or ["none behind an ICG"]
+        kinds += [f"{count} on {port}" for port, count in sorted(other.items())]
+        detail += f", straight line from group centre to the nearest cell of the leaf net; {', '.join(kinds)}"
+        if far:
+            detail += f", beyond: {', '.join(f'spare_g{number:02d}' for number in far[:6])}"
+        if untraced:
+            detail += f", {len(untraced)} not traced to a port ({'; '.join(untraced[:2])})"
+        if unplaced:
+            detail += f", {len(unplaced)} unplaced cells on ungated leaves (first {unplaced[0]})"
+        self.expect(bool(self.groups) and len(nearest) == len(self.groups) and not far and not untraced
+                    and not unplaced, "spare clock reach", detail)
+
     # Revision ties
     def revision_names(self):
         return [f"u_rev.g_bit[{bit}].u_{side}" for bit in range(REVISION_BITS) for side in ("high", "low")]
@@ -559,6 +678,7 @@ class Checker:
         self.check_status()
         self.check_scan()
         self.check_clocks()
+        self.check_clock_reach()
         self.check_revision()
 
 
