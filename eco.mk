@@ -2,7 +2,7 @@
 # The folder eco/$(ECO)/ holds the RTL and bench patches, the edit on spares
 # and the sign-off configuration of one ECO. The base is the routed and filled
 # release in $(ECO_BASE), which is only read and never rebuilt.
-ECO         ?= rev3
+ECO         ?= rev4
 ECO_DIR     := eco/$(ECO)
 ECO_BASE    ?= $(BUILD)
 ECO_BUILD   ?= $(BUILD)_$(ECO)
@@ -16,7 +16,7 @@ ECO_REPORTS := $(foreach corner,$(ECO_CORNERS),$(foreach mode,$(ECO_MODES),$(ECO
 
 .PHONY: metal-eco metal-eco-route metal-eco-equiv metal-eco-validate metal-eco-signoff metal-eco-draw metal-eco-windows metal-eco-faults \
         metal-eco-base-fault metal-eco-odb-fault metal-eco-edit-fault metal-eco-markers-fault metal-eco-diff-fault \
-        eco-rev3
+        eco-rev4
 
 metal-eco: $(ECO_BUILD)/synth.v $(ECO_BUILD)/final.gds $(ECO_REPORTS)
 	@sed -n 2p $(ECO_BUILD)/eco_nets.txt
@@ -201,7 +201,7 @@ metal-eco-edit-fault: $(ECO_BUILD)/eco_nets.txt
 # The marker check must fail on a router report with one short.
 metal-eco-markers-fault: $(ECO_BUILD)/eco_nets.txt
 	@mkdir -p $(ECO_FAULTS)
-	@printf 'violation type: Short\n\tsrcs: net:u_rev.rev_0_rev3 net:VSS\n\tbbox = ( 258.1, 35.1 ) - ( 258.2, 35.2 ) on Layer M2\n' \
+	@printf 'violation type: Short\n\tsrcs: net:spare_g00_tie_1 net:VSS\n\tbbox = ( 258.1, 35.1 ) - ( 258.2, 35.2 ) on Layer M2\n' \
 	  > $(ECO_FAULTS)/short.rpt
 	@if python3 scripts/eco_nets.py markers --report $(ECO_FAULTS)/short.rpt --log $(ECO_LOGS)/metal_eco.log \
 	    > $(ECO_FAULTS)/short.log; then \
@@ -230,12 +230,13 @@ metal-eco-diff-fault: $(ECO_BUILD)/eco_nets.txt
 	fi
 
 # DRY RUN
-# Revision 2 to 3 on the release: the stage, its faults, the proof against the
+# Revision 3 to 4 on the release: the stage, its faults, the proof against the
 # patched RTL, the sign-off (ECO_SIGNOFF_ARGS=--record to renew its row) and
 # the DRC windows of the rerouted wires with the draws that covered them.
-# Further draws: make metal-eco-draw ECO=rev3 ECO_SEED=N, then
-# make metal-eco-windows ECO=rev3.
-eco-rev3:
-	$(MAKE) --no-print-directory metal-eco metal-eco-faults metal-eco-equiv ECO=rev3
-	$(MAKE) --no-print-directory metal-eco-signoff ECO=rev3
-	$(MAKE) --no-print-directory metal-eco-windows ECO=rev3
+# Further draws: make metal-eco-draw ECO=rev4 ECO_SEED=N, then
+# make metal-eco-windows ECO=rev4. The dry run of revision 3, on release 1.1,
+# runs only on that release's commits.
+eco-rev4:
+	$(MAKE) --no-print-directory metal-eco metal-eco-faults metal-eco-equiv ECO=rev4
+	$(MAKE) --no-print-directory metal-eco-signoff ECO=rev4
+	$(MAKE) --no-print-directory metal-eco-windows ECO=rev4
