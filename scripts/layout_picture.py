@@ -23,8 +23,10 @@ UNITS = [
 OTHER_COLOUR = (150, 150, 150)
 SPARE_COLOUR = (0, 0, 0)
 REVISION_COLOUR = (0, 200, 0)
+CLOCK_GATE_COLOUR = (255, 0, 255)
 SPARE_GROUP = re.compile(r"^spare_g(\d+)_")
 REVISION_TIE = re.compile(r"^u_rev\.")
+CLOCK_GATE = re.compile(r"^ICG")
 MACRO_FILL = (70, 82, 100)
 MACRO_EDGE = (25, 30, 40)
 PIN_COLOUR = (190, 0, 0)
@@ -410,8 +412,11 @@ def draw_cells(panel, components, sizes, blocks):
             panel.image.put(panel.left + px, panel.top + py, colour)
 
 
-# Spare groups and the revision ties are a few um wide, so each cluster is
-# drawn as a solid mark of at least five pixels over the cells.
+# Spare groups, the revision ties and the clock gates are a few um wide, so
+# each cluster is drawn as a solid mark of at least five pixels over the cells.
+MARK_COLOURS = {"gate": CLOCK_GATE_COLOUR, "spare": SPARE_COLOUR, "revision": REVISION_COLOUR}
+
+
 def draw_marks(panel, components, sizes):
     clusters = {}
     for name, master, x, y, orient in components:
@@ -420,6 +425,8 @@ def draw_marks(panel, components, sizes):
             key = ("spare", group.group(1))
         elif REVISION_TIE.match(name):
             key = ("revision", "")
+        elif CLOCK_GATE.match(master):
+            key = ("gate", name)
         else:
             continue
         cell_width, cell_height = sizes[master]
@@ -432,8 +439,8 @@ def draw_marks(panel, components, sizes):
         centre_x, centre_y = (left + right) / 2, (top + bottom) / 2
         half_width, half_height = max(2.5, (right - left) / 2), max(2.5, (bottom - top) / 2)
         panel.fill(centre_x - half_width, centre_y - half_height, centre_x + half_width, centre_y + half_height,
-                   SPARE_COLOUR if kind == "spare" else REVISION_COLOUR)
-    return sum(1 for kind, _ in clusters if kind == "spare")
+                   MARK_COLOURS[kind])
+    return {kind: sum(1 for other, _ in clusters if other == kind) for kind in MARK_COLOURS}
 
 
 def draw_wires(panel, segments):
@@ -541,7 +548,7 @@ def main():
     for box in macro_boxes(cells, components, sizes, blocks):
         cells.fill(*box, MACRO_FILL)
         cells.frame(*box, MACRO_EDGE)
-    spare_groups = draw_marks(cells, components, sizes)
+    marks = draw_marks(cells, components, sizes)
     cells.outline()
     draw_pins(cells, pins)
 
@@ -563,9 +570,11 @@ def main():
     legend_entry(image, x, y, "sram macro", MACRO_FILL)
     x, y = margin, legend_top + 20
     x = legend_entry(image, x, y, "row area", ROW_FILL)
-    if spare_groups:
+    if marks["spare"]:
         x = legend_entry(image, x, y, "spare group", SPARE_COLOUR)
         x = legend_entry(image, x, y, "revision ties", REVISION_COLOUR)
+    if marks["gate"]:
+        x = legend_entry(image, x, y, "clock gate", CLOCK_GATE_COLOUR)
     if segments:
         x = legend_entry(image, x, y, "clock trunk", CLOCK_COLOUR)
         for step in range(DENSITY_STEPS + 1):
