@@ -12,10 +12,27 @@ set_wire_rc -clock -layer $cts_wire_layer
 estimate_parasitics -placement
 
 # CLOCK TREES
-# One call builds clk with the SRAM clock pins among its sinks, reg_clk behind
-# u_reg_icg balanced against it, and tck.
+# One call builds clk with the SRAM clock pins and the units' clock gates among
+# its sinks, reg_clk behind u_reg_icg balanced against it, and tck.
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -max_skew $cts_max_skew
+
+# CLOCK ROOTS
+# The root buffer of each clock pin moves to the pin, because the Liberty view
+# lumps the pin's wire up to its first cell. The tree builder had put the tck
+# root 85 um from its pin beside the TAP, and every TAP port's view drifted by
+# about 3 ps. Every sink of a tree gets the same added wire.
+set block [ord::get_db_block]
+foreach port {clk tck} {
+  set loads [[[$block findBTerm $port] getNet] getITerms]
+  if {[llength $loads] != 1} { error "$port drives [llength $loads] pins, not its root buffer alone" }
+  set root [[lindex $loads 0] getInst]
+  set pin [lindex [[lindex [[$block findBTerm $port] getBPins] 0] getBoxes] 0]
+  set core [$block getCoreArea]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [[$root getMaster] getWidth] / 2}]
+  $root setLocation $x [$core yMin]
+  $root setPlacementStatus PLACED
+}
 set_propagated_clock [all_clocks]
 detailed_placement
 

@@ -26,11 +26,16 @@ report_worst_slack -min -digits 1 >> $report
 
 # REPAIR ON ROUTED ESTIMATES
 # Drivers are sized for the routed wires first, then setup and hold are
-# repaired, and the touched nets are routed again.
+# repaired, and the touched nets are routed again. The functional constraints
+# hold scan_en at 0, which leaves its tree without slews, so the design repair
+# runs with scan_en free. The sign-off holds that tree to Liberty's slew limit
+# in every mode.
 global_route -start_incremental
 set_opt_config -copy_registers off -keep_reset_gates 1 -close_reachable 1 \
   -area_per_period $area_per_period
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
