@@ -301,3 +301,50 @@ The read left three points open. Their answers are as follows.
 * Whether RVT spares are fast enough for a fix on a ``clk`` path. The dry run
   answers this for its own path only, which lies on ``tck`` and ``reg_clk``.
   A fix on a ``clk`` path stays unproved.
+
+Power and IR recovery
+---------------------
+
+The clock gates of release 1.2 were read once after release 1.1, against the
+requirements, the released specification, power notes, RTL and flow scripts,
+with release 1.1's instance power at hand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Once the macros are gated, BIST is the peak. Gating the datapath alone
+       (about 11,000 registers) would leave the line buffer's reader words,
+       read registers and write packing on the free clock, and BIST near
+       165 mW, over the 160 mW budget.
+     - high
+     - The readers' words, the read registers, the packing and the write
+       copies are gated too, 22,912 registers in all.
+     - the sign-off's power of both windows (BIST 151.3 mW in run 33)
+   * - P2
+     - With one workload the sign-off would judge the drop in BIST, where the
+       band is gated, while streaming keeps the band's current. A drop met in
+       BIST could be missed in streaming.
+     - high
+     - One configuration variant for each window, each held to 2.0% on both
+       rails. The mesh was made denser where BIST still dropped 2.20%.
+     - the sign-off's ir of both variants
+   * - P3
+     - A metal fix that takes a spare flop and connects its clock to the
+       nearest leaf may land on a gated branch, which stops in BIST and when
+       its unit is idle.
+     - medium
+     - The procedure connects a spare flop to a leaf of the branch its logic
+       runs on, an ungated one for control, and the spare check holds every
+       group within 60 um of an ungated ``clk`` leaf.
+     - the spare check (``check-spares``) and its planted fault
+
+The locked testbench's pending list has one row, ``*``, which lets the
+project list any item of its own while this recovery is open. No item of
+release 1.2 has needed it so far.

@@ -5,9 +5,11 @@ The block has two busy states. In full-rate streaming every stage of the
 datapath takes a slot per cycle while the line buffer writes one row and reads
 the rows of the 9-row window. In a memory BIST run the datapath is held and
 drained, but all 20 macros are read or written in every cycle with patterns
-that invert whole words. The sign-off computes power and static IR drop on one
-testbench run only, so we compare both on the same netlist and give the
-sign-off the higher one.
+that invert whole words. Each hot spot keeps its own current, so the drop
+does not follow the total: the sign-off computes the power and the static
+drop of both windows, one configuration variant for each, and holds each to
+the budget. The project's own report below measures both windows on the same
+netlist as well.
 
 Method
 ------
@@ -64,46 +66,102 @@ since the clock tree and the repair buffers are missing from it.
 Results
 -------
 
-Final netlist and routed database of run 20 (99,654 placed cells and 20
-macros, routed and filled, with each ``scan_out`` gated by ``scan_mode``),
-propagated clocks, extracted parasitics, power in mW:
+The sign-off computes the power and the static drop of each window itself,
+in one configuration variant for each workload (``suhl_sde-stream`` and
+``suhl_sde-bist``, ``signoff/workload_*.toml``), at the SS corner of the
+limits file with extracted wires. Its figures split the power by kind, and
+``scripts/power_split.py`` sums its ``power/instances.tsv`` by cell class and
+by unit. The tables below are in mW and include the locked macro figures.
 
-==========  ===================  ======  ========  =========  =======  ======  ======
-Run         Window (ns)          Pins    Internal  Switching  Leakage  Macro   Total
-==========  ===================  ======  ========  =========  =======  ======  ======
-workload    15,835.0-18,457.0    100%    131.19    20.04      3.52     46.00   200.75
-bist        915.0-2,615.0        100%    125.00    18.17      3.90     46.00   193.07
-==========  ===================  ======  ========  =========  =======  ======  ======
+Release 1.1
+~~~~~~~~~~~
 
-Streaming is the peak, 7.7 mW (4.0%) above the BIST run. The split by cell
-group below was read on an earlier build of the routed block (90,606 cells,
-193.37 mW and 188.99 mW), and was not repeated for run 20:
+Run 31 is the sign-off's power and IR on release 1.1's build (run 26) over
+both windows (``signoff run --only power,ir``, one run a variant):
 
-===================  ========  =====  ==========================================
-Group                workload  bist   Notes
-===================  ========  =====  ==========================================
-sequential           42.0      36.8   data registers load in every slot
-combinational        9.1       9.8    BIST input multiplexers and comparators
-clock                14.4      14.4   tree and gates, the same in both runs
-macro views          81.8      82.0   clock pin energy, whether accessed or not
-locked macro figure  46.0      46.0
-===================  ========  =====  ==========================================
+===========================  =========  =====  ==========================================
+Figure                       Streaming  BIST   Notes
+===========================  =========  =====  ==========================================
+total                        198.6      191.7  the sign-off's whole-run figure was 195.4
+macro views and locked       127.8      128.0  81.8 of clock-pin energy in the views,
+figure                                         4.09 mW a macro, accessed or not
+sequential                   45.3       39.1   26,879 registers and latches
+clock tree                   14.9       14.9   1,032 buffers, the same in both runs
+other logic                  10.6       9.7
+leakage                      3.4        3.8    part of the rows above
+static drop, VDD             2.18%      2.21%  FIFO block, east end
+static drop, VSS             2.44%      2.40%  streaming: band, 30 um south of the VSS
+                                               bump row; BIST: top of the first pin
+                                               channel
+===========================  =========  =====  ==========================================
 
-The two runs differ little because most of the power is spent on every clock
-edge in both: the clock tree, the clock pins of about 26,700 registers and the
-macros' own clock pins. The pipeline registers of the datapath are what
-streaming adds. The BIST run gains a little in the wrapper logic, which
-switches the 128-bit and 64-bit words of all 20 macros in every cycle.
+At its own busy window release 1.1 misses the drop limit of 2.4% on VSS by
+0.04 points. The sign-off of run 26 passed at 2.34%, because its workload was
+the whole streaming run, whose fill and drain lower the mean current.
 
-The sign-off's power workload is therefore the ``workload`` run, which is
-also its default. Its busy window is the one above (15,835 ns to 18,457 ns of
-the run). A window over the whole run would also take in the first 13 us, in
-which the line buffer only fills, and the last rows, which only drain it, so
-it would understate the busy power.
+By unit, the instance sums of run 31 give (registers keep their RTL names,
+while the mapped logic and the clock tree do not, so the logic sits in its own
+row):
 
-On the placed netlist of an earlier build, with ideal clocks and parasitics estimated from the
-placement, the same windows gave 179.15 mW for streaming and 175.23 mW for
-BIST. The clock tree and the extracted wires add about 14 mW to each.
+=================================  =========  =====  ================================
+Unit                               Streaming  BIST   Registers
+=================================  =========  =====  ================================
+line-buffer macro views (16)       65.5       65.6
+FIFO macro views (4)               16.4       16.4
+line-buffer readers' words         11.5       11.7   8,256
+lanes, selector, lane inputs       14.8       10.7   5,322
+eyes and filter pipes              7.9        5.7    3,778
+macro wrappers (read registers,    4.3        3.7    2,304 read registers and the
+BIST ports, checkers)                                BIST ports and checkers
+line-buffer pairs, other           3.6        3.0
+input stage (packing, writer)      2.0        1.8    1,024 packing and write copies
+output FIFO and staging            0.6        0.5    288 staging words
+clock tree                         14.9       14.9
+logic with generated names         10.6       9.7
+locked macro figure                46.0       46.0
+=================================  =========  =====  ================================
+
+The registers that BIST does not use are the readers' words, the datapath
+(eyes, filter pipes, lanes, selector), the packing and write copies and the
+output staging, 22,971 of 26,687 in release 1.1's synthesis, less the 59 bits
+of the valid chains. Their share of the BIST window is about 31 mW, and the
+leaves of the tree that clock them about 10 mW more. These counts confirm the
+plan's estimate for BIST (about 147 mW) and put streaming lower than its
+125 mW: besides the 60 mW of line-buffer macro views and 16 mW of FIFO macro
+views that streaming leaves idle, the readers' words load once in 16 slots,
+which gates off about 10 mW more.
+
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 gates the clocks of idle macros and stopped registers
+(specification, section "RTL freeze"). The first gated layout (run 32) and the
+layout with the denser power grid (run 33, flow notes, section "Power grid")
+and the record sign-off of the candidate (run 37, both variants) gave:
+
+=================================  =============  ======  ======  ======
+Figure                             Run 31         Run 32  Run 33  Run 37
+                                   (release 1.1)
+=================================  =============  ======  ======  ======
+streaming, total                   198.6          105.4   106.5   104.8
+streaming, static drop VDD / VSS   2.18 / 2.44%   1.46 /  0.89 /  1.02 /
+                                                  1.90%   1.16%   1.12%
+BIST, total                        191.7          151.0   151.3   150.2
+BIST, static drop VDD / VSS        2.21 / 2.40%   1.95 /  1.33 /  1.20 /
+                                                  2.20%   1.57%   1.60%
+=================================  =============  ======  ======  ======
+
+BIST is now the peak. In streaming the macro views fall from 81.8 to 6.7 mW
+and the tree from 14.9 to 11.5 mW, while the datapath keeps its clock. In
+BIST the registers fall from 39.1 to 8.2 mW and the tree to 4.9 mW, while the
+macros keep theirs. With the grid of release 1.1 the BIST window still
+dropped 2.20% on VSS at the top of the first pin channel, where the macro
+row's current meets the thin M9 straps 26 um from the nearest VSS bump row,
+so the denser mesh of run 33 was kept.
+
+The macro saving rests on the kit's macro views, which charge every clock
+edge whatever the macro does, so a gated clock removes it. A compiled SRAM's
+idle clock power differs from these views, and so would the saving.
 
 Running it
 ----------
@@ -134,5 +192,6 @@ Known limits
 * Each window is one stretch of one run with the seed of the bench. Other
   windows and frames of other content have not been measured.
 * The macro views carry clock and leakage power of their own, about 4.1 mW
-  for each line-buffer macro, on top of the locked figure. Both runs carry the
-  same share, so the choice of the peak does not depend on it.
+  for each macro, on top of the locked figure. In release 1.1 both runs
+  carried the same share. With the macro clock gates the views charge only
+  the accessed cycles, so the choice of the peak now depends on them.

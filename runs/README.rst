@@ -321,6 +321,86 @@ one that recorded them.
      - 0
      - 100,992
      - 13.8%
+   * - 30
+     - ``c89a12c``
+     - release 1.1's RTL, port buffers on every input pin (probe)
+     - routed
+     - +17.6
+     - 0
+     - +8.9
+     - 0
+     - n/a
+     - n/a
+   * - 31
+     - ``c89a12c``
+     - release 1.1's build, sign-off power and IR over both windows
+     - routed
+     - +18.3
+     - 0
+     - +8.2
+     - 0
+     - 100,992
+     - 13.8%
+   * - 32
+     - ``5c27ad0``
+     - clock gates, first gated layout
+     - routed
+     - +28.9
+     - 0
+     - +8.5
+     - 0
+     - n/a
+     - n/a
+   * - 33
+     - ``5c27ad0``
+     - denser power grid, port buffers
+     - routed
+     - +33.9
+     - 0
+     - +8.2
+     - 0
+     - n/a
+     - n/a
+   * - 34
+     - ``15a3ecd``
+     - scan stitch across gated branches, west-end blockage
+     - routed
+     - +23.5
+     - 0
+     - +8.5
+     - 0
+     - n/a
+     - n/a
+   * - 35
+     - ``2d3a28d``
+     - clock roots at their pins
+     - routed
+     - +16.1
+     - 0
+     - +8.5
+     - 0
+     - n/a
+     - n/a
+   * - 36
+     - ``1f2a0af``
+     - scan enable's slew repaired at global route
+     - routed
+     - +14.2
+     - 0
+     - +8.5
+     - 0
+     - 105,031
+     - 12.4%
+   * - 37
+     - ``1f2a0af``
+     - run 36's build, ``make signoff`` with ``--record``, both variants
+     - routed
+     - +14.2
+     - 0
+     - +8.5
+     - 0
+     - 105,031
+     - 12.4%
 
 Records
 -------
@@ -343,3 +423,6 @@ Records
   run.
 * ``11_metal_eco_rev3.rst``: runs 28 and 29, the metal-only ECO's dry run on
   release 1.1 (revision 3), its sign-off and the DRC windows of its wires.
+* ``12_release_1_2.rst``: runs 30 to 37, the clock gates of release 1.2, the
+  power grid, scan and view fixes, and the record sign-off of both workload
+  variants.
