@@ -333,14 +333,22 @@ check-slvt-fault: $(BUILD)/final.odb
 	  cat $(BUILD)/faults/all_slvt.log; echo "check_floorplan.py failed for another reason"; exit 1; \
 	fi
 
-# The checker must fail on a placed DEF with one line-buffer macro turned.
+# The checker must fail on a placed DEF with one line-buffer macro turned, on
+# one with a wider die, and on two with a lockup latch bypassed: one between
+# clk and tck, and one between reg_clk behind its clock gate and a lane's
+# gated clk branch. The second fails only if reg_clk is kept apart from the
+# gated branches of clk. A fault with a .expect file must fail on that line.
+FLOORPLAN_FAULTS := rotated_macro wider_die bypassed_lockup bypassed_register_lockup
+
 check-floorplan-fault: $(BUILD)/detail_place.odb
-	@for fault in rotated_macro wider_die; do \
+	@for fault in $(FLOORPLAN_FAULTS); do \
 	  sed -f tests/floorplan/$$fault.sed $(BUILD)/detail_place.def > $(BUILD)/$$fault.def; \
 	  if cmp -s $(BUILD)/$$fault.def $(BUILD)/detail_place.def; then \
 	    echo "tests/floorplan/$$fault.sed changed nothing"; exit 1; \
 	  elif $(CHECK_FLOORPLAN) --def $(BUILD)/$$fault.def > $(BUILD)/$$fault.log; then \
 	    echo "check_floorplan.py passed $$fault"; exit 1; \
+	  elif [ -f tests/floorplan/$$fault.expect ] && ! grep -q -F -f tests/floorplan/$$fault.expect $(BUILD)/$$fault.log; then \
+	    cat $(BUILD)/$$fault.log; echo "check_floorplan.py failed on $$fault for another reason"; exit 1; \
 	  else \
 	    grep FAIL $(BUILD)/$$fault.log; echo "check_floorplan.py failed on $$fault, as it should"; \
 	  fi; \
