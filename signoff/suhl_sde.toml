@@ -1,6 +1,11 @@
 include = ["signoff/suhl_sde.limits.toml", "signoff/power_sources.toml", "signoff/workload_$workload.toml"]
 design = "design.json"
 
+# The RTL comparison's prover needs about three minutes on this design and
+# was stopped at its time-out with no result, so that 672 next states rested
+# on the random runs (run 37). Every time-out is tripled.
+patience = 3
+
 # One variant for each workload of the power notes: the power and the static
 # drop are computed on its busy window, and each variant is held to the
 # targets. Run with -D workload=bist for the second. -D build=FOLDER reads the

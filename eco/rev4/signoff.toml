@@ -2,6 +2,10 @@ include = ["signoff/suhl_sde.limits.toml", "signoff/power_sources.toml", "signof
 name = "suhl_sde-rev4"
 design = "$eco/src/design.json"
 
+# As in the release's configuration: the RTL comparison's prover needs about
+# three minutes here. Every time-out is tripled.
+patience = 3
+
 # The base build and the ECO's folder, as make's BUILD and ECO_BUILD give them
 # (signoff run ... -D base=... -D eco=...).
 [vars]
