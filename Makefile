@@ -354,6 +354,14 @@ check-floorplan-fault: $(BUILD)/detail_place.odb
 	  fi; \
 	done
 
+# Margins of the functional ports beyond their budgets on the routed design,
+# setup at the slow corner and hold at the fast one, one session each, for
+# the integration notes.
+.PHONY: port-slack
+port-slack: $(BUILD)/final.odb
+	$(call run_session,scripts/port_slack.tcl,$(BUILD)/reports/port_slack_slow.txt,FLOW_BUILD=$(BUILD) PORT_CORNER=slow)
+	$(call run_session,scripts/port_slack.tcl,$(BUILD)/reports/port_slack_fast.txt,FLOW_BUILD=$(BUILD) PORT_CORNER=fast)
+
 # Spare groups and revision ties of the routed design.
 .PHONY: check-spares check-spares-fault check-spares-gated-fault
 CHECK_SPARES = python3 scripts/check_spares.py --settings flow/settings.tcl --record $(BUILD)/scan_chains.txt
