@@ -178,13 +178,21 @@ def main():
     # WINDOWS OF THE REROUTED WIRES
     wanted = set(rerouted_nets(args.nets))
     crossed = collections.defaultdict(set)
+    driver_only = []
     for name, text in net_entries(args.def_file):
         if name not in wanted:
             continue
         wanted.discard(name)
         boxes = wire_boxes(text, scale)
         if not boxes:
-            fail(f"net {name} has no wire in {args.def_file}")
+            # A net that the edit left with its driver alone (a tie whose
+            # readers moved away) lost its wires and crosses no window. Any
+            # other net without a wire is an error.
+            pins = re.findall(r"\(\s*\S+\s+\S+\s*\)", text.split(" + ")[0])
+            if len(pins) != 1:
+                fail(f"net {name} has no wire in {args.def_file} and {len(pins)} pins")
+            driver_only.append(name)
+            continue
         for box in boxes:
             for cell in grid.cells(*box):
                 crossed[cell].add(name)
@@ -221,11 +229,15 @@ def main():
                 unchecked += 1
             out.write(f"{'c%d r%d' % cell:<10} {box:<34} {' '.join(covered) or 'unchecked':<24} "
                       f"{' '.join(sorted(crossed[cell]))}\n")
+        for name in driver_only:
+            out.write(f"# net {name}: one pin left, its driver; its wires were removed and it crosses no window\n")
         for name, windows in probes:
             cover = [f"c{column} r{row}" for column, row in sorted(crossed) if (column, row) in windows]
             line = f"probe {name}: its cuts hold {len(cover)} crossed windows: {' '.join(cover) or 'none'}"
             out.write(f"# {line} (a probe checks nothing)\n")
             print(f"eco_windows: {line}")
+    if driver_only:
+        print(f"eco_windows: {len(driver_only)} rerouted nets keep only their driver and no wire: {', '.join(driver_only)}")
     print(f"eco_windows: {len(crossed)} windows crossed by rerouted wires, {unchecked} unchecked ({args.out})")
 
 
