@@ -362,6 +362,40 @@ port-slack: $(BUILD)/final.odb
 	$(call run_session,scripts/port_slack.tcl,$(BUILD)/reports/port_slack_slow.txt,FLOW_BUILD=$(BUILD) PORT_CORNER=slow)
 	$(call run_session,scripts/port_slack.tcl,$(BUILD)/reports/port_slack_fast.txt,FLOW_BUILD=$(BUILD) PORT_CORNER=fast)
 
+# Further DRC draws of the release's GDS: SEED=N into build/signoff/drc_seedN,
+# with the GDS's hash written beside the run when it did not change during it.
+# drc-windows lists each draw's windows and those that no draw checked.
+SEED ?=
+DRC_DRAWS ?= $(foreach folder,$(wildcard build/signoff/drc_seed*),$(subst drc_,,$(notdir $(folder)))=$(folder))
+
+.PHONY: drc-draw drc-windows
+drc-draw: $(BUILD)/final.gds
+	@test -n "$(SEED)" || { echo "drc-draw needs SEED=N"; exit 1; }
+	@before=$$(sha256sum < $(BUILD)/final.gds | cut -d' ' -f1); \
+	signoff run signoff/$(TOP).toml -D build=$(BUILD) --only drc --seed $(SEED) -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/drc_seed$(SEED); verdict=$$?; \
+	after=$$(sha256sum < $(BUILD)/final.gds | cut -d' ' -f1); \
+	if [ "$$before" = "$$after" ]; then echo "$$after" > build/signoff/drc_seed$(SEED)/final_gds.sha256; \
+	else echo "drc-draw: $(BUILD)/final.gds changed during the draw"; exit 1; fi; exit $$verdict
+
+drc-windows:
+	cd scripts && $(PYTHON_EXE) drc_draws.py --def $(abspath $(BUILD))/final.def --gds $(abspath $(BUILD))/final.gds \
+	  $(foreach draw,$(DRC_DRAWS),--draw $(firstword $(subst =, ,$(draw)))=$(abspath $(lastword $(subst =, ,$(draw))))) \
+	  --out $(abspath $(BUILD))/reports/drc_windows.txt
+
+# The list must refuse a draw that read another GDS: here the DEF stands in
+# for the GDS, so that no draw's hash matches.
+.PHONY: drc-windows-fault
+drc-windows-fault:
+	@mkdir -p $(BUILD)/faults
+	@if cd scripts && $(PYTHON_EXE) drc_draws.py --def $(abspath $(BUILD))/final.def --gds $(abspath $(BUILD))/final.def \
+	    $(foreach draw,$(DRC_DRAWS),--draw $(firstword $(subst =, ,$(draw)))=$(abspath $(lastword $(subst =, ,$(draw))))) \
+	    --out $(abspath $(BUILD))/faults/drc_windows.txt > $(abspath $(BUILD))/faults/drc_windows.log 2>&1; then \
+	  echo "drc_draws.py took draws of another GDS"; exit 1; \
+	elif grep -q "read another GDS" $(abspath $(BUILD))/faults/drc_windows.log; then \
+	  echo "drc_draws.py refused the draws of another GDS, as it should"; \
+	else cat $(abspath $(BUILD))/faults/drc_windows.log; echo "drc_draws.py failed for another reason"; exit 1; fi
+
 # Spare groups and revision ties of the routed design.
 .PHONY: check-spares check-spares-fault check-spares-gated-fault
 CHECK_SPARES = python3 scripts/check_spares.py --settings flow/settings.tcl --record $(BUILD)/scan_chains.txt
