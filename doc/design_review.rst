@@ -326,7 +326,8 @@ with release 1.1's instance power at hand.
      - high
      - The readers' words, the read registers, the packing and the write
        copies are gated too, 22,912 registers in all.
-     - the sign-off's power of both windows (BIST 151.3 mW in run 33)
+     - the sign-off's power of both windows (BIST 151.3 mW in run 33, 150.2 mW
+       in the release run, run 41)
    * - P2
      - With one workload the sign-off would judge the drop in BIST, where the
        band is gated, while streaming keeps the band's current. A drop met in
@@ -334,7 +335,8 @@ with release 1.1's instance power at hand.
      - high
      - One configuration variant for each window, each held to 2.0% on both
        rails. The mesh was made denser where BIST still dropped 2.20%.
-     - the sign-off's ir of both variants
+     - the sign-off's ir of both variants (run 41: streaming 1.02% and
+       1.12%, BIST 1.20% and 1.60%)
    * - P3
      - A metal fix that takes a spare flop and connects its clock to the
        nearest leaf may land on a gated branch, which stops in BIST and when
@@ -343,8 +345,10 @@ with release 1.1's instance power at hand.
      - The procedure connects a spare flop to a leaf of the branch its logic
        runs on, an ungated one for control, and the spare check holds every
        group within 60 um of an ungated ``clk`` leaf.
-     - the spare check (``check-spares``) and its planted fault
+     - the spare check (``check-spares``, largest 30.5 um in run 41) and its
+       planted fault (``check-spares-gated-fault``); the procedure in the
+       flow notes, section "Metal-only ECO"
 
 The locked testbench's pending list has one row, ``*``, which lets the
 project list any item of its own while this recovery is open. No item of
-release 1.2 has needed it so far.
+release 1.2 needed it, and ``signoff/pending`` is empty at the release.
