@@ -159,6 +159,11 @@ dropped 2.20% on VSS at the top of the first pin channel, where the macro
 row's current meets the thin M9 straps 26 um from the nearest VSS bump row,
 so the denser mesh of run 33 was kept.
 
+The release run (run 41) rebuilt run 36's layout byte for byte and gave the
+same figures as run 37 in both variants: 104.8 mW and 1.02 / 1.12% in
+streaming, 150.2 mW and 1.20 / 1.60% in BIST. The project's own report on
+the same build gave 105.5 mW and 150.6 mW over the same windows.
+
 The macro saving rests on the kit's macro views, which charge every clock
 edge whatever the macro does, so a gated clock removes it. A compiled SRAM's
 idle clock power differs from these views, and so would the saving.
