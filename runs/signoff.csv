@@ -44,6 +44,21 @@ suhl_sde-rev3,setup_slack_ns,0.027763
 suhl_sde-rev3,synth_cells,85098
 suhl_sde-rev3,timed_endpoints,223801
 suhl_sde-rev3,wire_length_um,743826
+suhl_sde-rev4,bench_cycles,93322
+suhl_sde-rev4,bench_row_cycles,3843
+suhl_sde-rev4,cell_area_um2,16082.9
+suhl_sde-rev4,core_area_um2,59942.7
+suhl_sde-rev4,die_area_um2,62624.7
+suhl_sde-rev4,excepted_endpoints,292
+suhl_sde-rev4,exceptions,22
+suhl_sde-rev4,hold_slack_ns,0.008482
+suhl_sde-rev4,max_delays_ns,3.3891
+suhl_sde-rev4,period_ns,0.68
+suhl_sde-rev4,power_mw,104.773
+suhl_sde-rev4,setup_slack_ns,0.018644
+suhl_sde-rev4,synth_cells,81465
+suhl_sde-rev4,timed_endpoints,224402
+suhl_sde-rev4,wire_length_um,733841
 suhl_sde-stream,bench_cycles,93322
 suhl_sde-stream,bench_row_cycles,3843
 suhl_sde-stream,cell_area_um2,16082.9
