@@ -205,12 +205,9 @@ signal pins                    206                     206, same places
 
 * Setup fell by 10 ps and stays above the target of +10 ps. The worst path
   is the ``pix_valid`` input into the skid buffer.
-* The proof count is below release 1.1's release run (26,591 in run 27 on the
-  netlist of run 26), with 672 next states left to the random runs. Run 26's
-  low count came from a proof step that ended with an empty result (its log
-  0 bytes, no result file), on a machine that ran the power and gate
-  simulations beside it, and the check still passed. Whether run 37's proof
-  step ended the same way has not been looked at yet.
+* The proof count was below release 1.1's release run (26,591 in run 27 on
+  the netlist of run 26), with 672 next states left to the random runs. Runs
+  38 and 39 below found the cause.
 
 Metal-only ECO on the candidate
 -------------------------------
@@ -219,12 +216,132 @@ The stage of ``eco/rev4`` ran on run 36's build with that build's own hashes
 (the release's hashes follow the release run), in 4 min 19 s: 6 nets
 rerouted, no router marker, every planted fault caught, and the ECO netlist
 equivalent to the patched RTL. The revision bits' readers kept +300.8 ps of
-setup at SS and +30.8 ps of hold at FF. Its own sign-off has not been run.
+setup at SS and +30.8 ps of hold at FF. Its own sign-off followed on the release (run 42 below).
 
-Not checked
------------
+Proof count (runs 38 and 39)
+----------------------------
 
-* The release run from a clean checkout beside the lock, the ECO dry run's
-  sign-off and its DRC windows, and three further seeded DRC draws on this
-  GDS.
-* Why run 37 proved fewer next states than run 27.
+The sign-off's RTL comparison hands the points that its first passes leave
+to a SAT prover, on one file of 26,748 miters (``rtl/abc.aig``). In run 37
+the prover's log and its list of counterexamples were empty in both
+variants, and no result file was written, so every point it held (672)
+rested on the random runs, and the check passed with a note. Run 38 is
+``signoff run --only rtl`` alone on run 36's build: the same 26,056 of
+26,728, and again an empty log. The prover's command from the check's folder, run alone on the
+same file, ended after 3 min 17 s with 66 of the 26,748 miters open and no
+counterexample. The sign-off had stopped it at its time-out, which it does
+not report. Run 26 (release 1.1, 25,998) lost its proof the same way, and
+run 27 (26,591) on the same netlist had kept within the time-out.
+
+The configuration now sets ``patience = 3``, which triples every time-out of
+the sign-off (commit ``15f4828``). Run 39, the same ``--only rtl`` with it,
+proved 26,662 of 26,728 (the prover took 2 min 53 s), more than release 1.0's
+26,595::
+
+  rtl registers pass 26662 of 26728 registers' next states proved equal to the RTL
+  note: not a full proof: 66 of 82742 compare points rest on 20000 random cycles (u_lanes.g_lane[0].u_lane.mag_high[10], ...)
+
+The 66 left are bits of the three lanes' magnitude products
+(``mag_high``, ``mag_middle``, ``mag_low``, two ``part_*`` bits), where
+synthesis restructured the multipliers.
+
+Further DRC draws (run 40)
+--------------------------
+
+Run 40 is three ``signoff run --only drc --seed N`` on run 36's GDS (SHA-256
+``2d61e0a0...``, the release's), seeds 2, 3 and 4, at four jobs each beside
+the other runs, about 35 minutes each. Each passed with no judged marker::
+
+  PASS  drc          3 of 3 items passed, 2082 s    (seed 2)
+  PASS  drc          3 of 3 items passed, 2068 s    (seed 3)
+  PASS  drc          3 of 3 items passed, 2052 s    (seed 4)
+
+Their out folders got the GDS's hash written after the draws (the GDS had
+the same hash before and after); ``make drc-draw SEED=N`` now writes it as
+part of the draw. ``make drc-windows`` lists each draw's 130 windows and the
+die's unchecked ones (``scripts/drc_draws.py``) into
+``runs/drc_windows_release_1_2.txt``, with the release run's own draw:
+306 of the 650 windows checked, nearly all of rows 0 to 3 (the logic band
+under the macro row) and a scatter above; the other 344 are unchecked::
+
+  row  3 #############################################..###
+  row  2 .#####.###.##############.##.#.###.#####.#########
+  row  1 ..###.####################.#######.#######.#######
+  row  0 .###.##..#.#.#######.####.##.####.######.#########
+
+Release run (run 41)
+--------------------
+
+Release 1.2 is commit ``475c313``. Its design files are those of run 36
+(``1f2a0af``); the commits between add the sign-off record and documents,
+two planted faults of the scan checker, the sign-off's ``patience`` and the
+ECO base's hashes. Run 41 is ``make signoff SIGNOFF_ARGS=--release`` from a
+clean clone of ``475c313`` beside the locked files, into an empty build
+folder, at eight flow threads and six sign-off jobs. It took 16 minutes to
+the hand-off and 142 more for the two sign-off variants, beside the ECO's
+stage and DRC draws.
+
+The flow rebuilt run 36 exactly: ``synth.v``, ``final.v``, ``final.def``,
+``final.gds`` and ``final_slow.spef`` have the same SHA-256 as run 36's::
+
+  41b35be9890e8d7442855318e26118d8765e2fb903e4a9ca94fc9fed9d1599a7  final.def
+  2d61e0a0a97f81a12e0c75c94c88f7cbb6b349dfc30b1505e83f69978670b306  final.gds
+  handoff: 16 chains in build/suhl_sde/handoff/suhl_sde_scan.txt
+  handoff: 1134 spare cells and 8 revision ties in build/suhl_sde/handoff/suhl_sde_spares.txt
+  handoff: 18 files at 475c313 (clean) in build/suhl_sde/handoff/manifest.toml
+
+With the release bars every figure must lie within 2% of run 37's record,
+and the lock is compared::
+
+  PASS  lock         3 of 3 items passed, 1 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS suhl_sde-stream: 31 passed; not applicable: frozen, antenna, levels
+  SIGNOFF PASS suhl_sde-bist: 31 passed; not applicable: frozen, antenna, levels
+  rtl registers pass 26662 of 26728 registers' next states proved equal to the RTL
+  slack setup/func/SS pass 0.017588 ns (at least 0), pix_valid to u_linebuf.u_input.skid_head[14]$_DFFE_PP_/D
+  slack hold/func/FF pass 0.008482 ns (at least 0), u_lanes.g_lane[0].u_lane.side_23[6]$_DFF_P_/QN to u_lanes.g_lane[0].u_lane.side_23[18]$_DFF_P_/SI
+  slack setup/shift/SS pass 4.3783 ns (at least 0), u_tap.state[0]$_DFF_PN1_/QN to u_tap.tdo$_DFF_N_/D
+  power total pass 104.8 mW on the run test=workload, mode func, corner SS
+  ir drop/VDD pass 1.0205 % (at most 2.4), 6.43 mV at clkbuf_leaf_6_clk (443.826, 42.93)
+  ir drop/VSS pass 1.1248 % (at most 2.4), 7.09 mV at clkbuf_3_1__f_clk (222.264, 84.78)
+  power total pass 150.2 mW on the run test=bist, mode func, corner SS    (bist)
+  ir drop/VDD pass 1.1995 % (at most 2.4), 7.56 mV at clkbuf_0__029109_ (303.426, 122.85)    (bist)
+  ir drop/VSS pass 1.6035 % (at most 2.4), 10.1 mV at clkbuf_0__029019_ (470.286, 123.12)    (bist)
+  goals power_mw pass 150.23 (at most 160)    (bist)
+  goals ir_drop_pct pass 1.6035 (at most 2)    (bist)
+  clocks port_skew/func/SS/clk pass 0.013932 ns (at most 0.034), ... 0 of 277 port registers over
+  clocks port_skew/func/SS/tck pass 0.011426 ns (at most 1), ... 0 of 18 port registers over
+  clocks slew/func/TT pass 28.537 ps (at most 60), u_linebuf.u_input.write_data_right[161]$_DFF_P_/CLK; 0 of 26729 pins over
+  lvs opens pass 0 of 110128 nets open
+  drc deck pass ran 258 rules
+
+(Report items abridged: ``...`` stands for the pin and arrival that the
+report names, and ``(bist)`` marks an item of the BIST variant; the others
+are the streaming variant's.) Every figure but the proof count equals run 37's, since the
+build is the same. The project's own checks passed on the same build, with
+every planted fault caught (``own checks: exit 0``): 16 of 16 chains shift,
+20 of 20 macros pass both backgrounds, no unknown control output, the spare
+check with every group within 30.5 um of an ungated ``clk`` leaf, and the
+project's power of 105.5 mW streaming and 150.6 mW BIST, and the view check gave the same
+1.3 ps and 0.6 ps.
+
+Metal-only ECO on release 1.2 (run 42)
+--------------------------------------
+
+Run 42 is ``make metal-eco metal-eco-faults metal-eco-equiv ECO=rev4`` and
+``make metal-eco-signoff ECO=rev4 ECO_SIGNOFF_ARGS=--record`` on the
+release's bytes (``eco/base.sha256``), with three further draws and the
+window list; ``eco/rev4/README.rst`` has the whole record. The stage took
+5 min 31 s: 6 nets touched and rerouted, no router marker, no neighbour
+moved, all five planted faults caught, and the ECO netlist equivalent to the
+patched RTL. The revision bits' readers keep +300.8 ps of setup at SS and
++30.8 ps of hold at FF. The sign-off took 74 minutes::
+
+  SIGNOFF PASS suhl_sde-rev4: 30 passed; not applicable: antenna, levels, faults, record
+  goals nets_rerouted pass 6 (at most 6)
+  slack setup/func/SS pass 0.018644 ns (at least 0), pix_valid to u_linebuf.u_input.skid_head[14]$_DFFE_PP_/D
+  slack hold/func/FF pass 0.008482 ns (at least 0), u_lanes.g_lane[0].u_lane.side_23[6]$_DFF_P_/QN to u_lanes.g_lane[0].u_lane.side_23[18]$_DFF_P_/SI
+
+The default draw and seeds 3, 6 and 14 checked 15 of the 16 windows that the
+rerouted wires cross; c30 r5 is unchecked, and none of seeds 2 to 19 drew it.
+

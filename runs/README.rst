@@ -401,6 +401,56 @@ one that recorded them.
      - 0
      - 105,031
      - 12.4%
+   * - 38
+     - ``08a3042``
+     - run 36's build, ``signoff run --only rtl`` alone
+     - routed
+     - +14.2
+     - 0
+     - +8.5
+     - 0
+     - 105,031
+     - 12.4%
+   * - 39
+     - ``15f4828``
+     - as run 38, with the sign-off's ``patience = 3``
+     - routed
+     - +14.2
+     - 0
+     - +8.5
+     - 0
+     - 105,031
+     - 12.4%
+   * - 40
+     - ``08a3042``
+     - run 36's GDS, DRC draws of seeds 2, 3 and 4
+     - routed
+     - +14.2
+     - 0
+     - +8.5
+     - 0
+     - 105,031
+     - 12.4%
+   * - 41
+     - ``475c313``
+     - release run of release 1.2, clean clone, empty build folder
+     - routed
+     - +14.2
+     - 0
+     - +8.5
+     - 0
+     - 105,031
+     - 12.4%
+   * - 42
+     - ``ae61203``
+     - metal-only ECO ``eco/rev4`` on release 1.2, stage and sign-off
+     - ECO
+     - +14.2
+     - 0
+     - +8.5
+     - 0
+     - 105,031
+     - 12.4%
 
 Records
 -------
@@ -423,6 +473,7 @@ Records
   run.
 * ``11_metal_eco_rev3.rst``: runs 28 and 29, the metal-only ECO's dry run on
   release 1.1 (revision 3), its sign-off and the DRC windows of its wires.
-* ``12_release_1_2.rst``: runs 30 to 37, the clock gates of release 1.2, the
-  power grid, scan and view fixes, and the record sign-off of both workload
-  variants.
+* ``12_release_1_2.rst``: runs 30 to 42, the clock gates of release 1.2, the
+  power grid, scan and view fixes, the record sign-off of both workload
+  variants, the proof count, the further DRC draws, the release run and the
+  metal-only ECO's dry run on release 1.2 (``eco/rev4``).
