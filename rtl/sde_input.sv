@@ -58,7 +58,6 @@ module sde_input
   output logic [1:0][127:0] write_data_right
 );
 
-  logic in_frame;
   logic take;
 
   // SKID BUFFER
@@ -68,12 +67,66 @@ module sde_input
   logic        push;
 
   logic [1:0]  skid_count_next;
-  logic        in_frame_next;
   logic        ready;
 
   assign pix_ready       = port_rst_n && ready;
   assign push            = pix_valid && pix_ready;
   assign skid_count_next = skid_count + 2'(push) - 2'(take);
+
+  // FRAME AT THE PORT
+  // A frame opens and closes at the edge that takes its pixel, with the ENABLE
+  // that let pix_ready rise, and each taken pixel is classed there. Pixels that
+  // wait in the skid buffer carry their class, so a change of ENABLE cannot
+  // strand a frame whose first pixel is already inside. The port counts the
+  // row's pixels itself, since the packing counters lag it by the skid.
+  logic       port_frame;
+  logic       port_frame_next;
+  logic [3:0] port_pixel;
+  logic [7:0] port_word;
+  logic       port_word_last;
+  logic       port_last;
+  logic       port_open;
+  logic       port_drop;
+  logic       port_store;
+  logic       port_end;
+  logic [7:0] sof_width;
+  logic [3:0] sof_base;
+  logic [7:0] sof_tau;
+
+  assign port_last       = port_pixel == 4'hF && port_word_last;
+  assign port_open       = push && !port_frame && pix_sof;
+  assign port_drop       = push && !port_frame && !pix_sof;
+  assign port_store      = push && port_frame;
+  assign port_end        = port_store && port_last && pix_eof;
+  assign port_frame_next = !clear && (port_open || (port_frame && !port_end));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear)
+      port_frame <= 1'b0;
+    else
+      port_frame <= port_frame_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      port_pixel <= 4'd0;
+      port_word  <= 8'd0;
+    end else if (port_open || port_store) begin
+      port_pixel <= port_pixel + 4'd1;
+      if (port_last) begin
+        port_word <= 8'd0;
+      end else if (port_pixel == 4'hF) begin
+        port_word <= port_word + 8'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear || port_open)
+      port_word_last <= 1'b0;
+    else if (port_store && port_pixel == 4'hF)
+      port_word_last <= !port_word_last && port_word + 8'd2 == sof_width;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear)
@@ -88,31 +141,31 @@ module sde_input
     if (!rst_n)
       ready <= 1'b0;
     else
-      ready <= skid_count_next != 2'd2 && !hold_next && !clear_next && (in_frame_next || cfg_enable);
+      ready <= skid_count_next != 2'd2 && !hold_next && !clear_next && (port_frame_next || cfg_enable);
   end
 
   always_ff @(posedge clk) begin
     if (push && (skid_count == 2'd0 || take))
-      skid_head <= {pix_eof, pix_eol, pix_sof, pix_data};
+      skid_head <= {port_drop, port_open, pix_eof, pix_data};
     else if (take)
       skid_head <= skid_tail;
     if (push)
-      skid_tail <= {pix_eof, pix_eol, pix_sof, pix_data};
+      skid_tail <= {port_drop, port_open, pix_eof, pix_data};
   end
 
   logic       have;
   logic [7:0] head_left;
   logic [7:0] head_right;
-  logic       head_sof;
-  logic       head_eol;
   logic       head_eof;
+  logic       head_open;
+  logic       head_drop;
 
   assign have       = skid_count != 2'd0;
   assign head_left  = skid_head[7:0];
   assign head_right = skid_head[15:8];
-  assign head_sof   = skid_head[16];
-  assign head_eol   = skid_head[17];
-  assign head_eof   = skid_head[18];
+  assign head_eof   = skid_head[16];
+  assign head_open  = skid_head[17];
+  assign head_drop  = skid_head[18];
 
   // FRAME DESCRIPTORS
   // One entry for the frame being received and one for the frame whose last
@@ -151,24 +204,19 @@ module sde_input
   assign word_full     = pack_pixel == 4'hF;
   assign pixel_last    = word_full && word_last;
 
-  assign start_frame   = have && !clear && !in_frame && cfg_enable && head_sof
-                         && !desc_valid[!receive_index] && guard_open;
-  assign discard       = have && !clear && !in_frame && cfg_enable && !head_sof;
-  assign frame_pixel   = have && !clear && in_frame && guard_open && !(word_full && (pending_valid || write_valid));
+  assign start_frame   = have && !clear && head_open && !desc_valid[!receive_index] && guard_open;
+  assign discard       = have && !clear && head_drop;
+  assign frame_pixel   = have && !clear && !head_open && !head_drop && guard_open
+                         && !(word_full && (pending_valid || write_valid));
   assign take          = start_frame || discard || frame_pixel;
   assign store         = start_frame || frame_pixel;
   assign frame_end     = frame_pixel && pixel_last && head_eof;
-  assign in_frame_next = !clear && (start_frame || (in_frame && !frame_end));
 
   // SHADOW REGISTERS
-  // Settings are copied when the pixel with pix_sof is accepted at the port,
-  // and wait there until that pixel leaves the skid buffer.
-  logic [7:0] sof_width;
-  logic [3:0] sof_base;
-  logic [7:0] sof_tau;
-
+  // Settings are copied when the port opens a frame, and wait there until its
+  // first pixel leaves the skid buffer.
   always_ff @(posedge clk) begin
-    if (push && pix_sof) begin
+    if (port_open) begin
       sof_width <= cfg_width < 8'd2 ? 8'd2 : (cfg_width > 8'd240 ? 8'd240 : cfg_width);
       sof_base  <= cfg_base > 4'd12 ? 4'd12 : cfg_base;
       sof_tau   <= cfg_tau;
@@ -179,22 +227,18 @@ module sde_input
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
-      in_frame      <= 1'b0;
       desc_valid    <= 2'b00;
       desc_ended    <= 2'b00;
       receive_index <= 1'b1;
       produce_index <= 1'b0;
     end else begin
       if (start_frame) begin
-        in_frame                    <= 1'b1;
         desc_valid[!receive_index]  <= 1'b1;
         desc_ended[!receive_index]  <= 1'b0;
         receive_index               <= !receive_index;
       end
-      if (frame_end) begin
-        in_frame                  <= 1'b0;
+      if (frame_end)
         desc_ended[receive_index] <= 1'b1;
-      end
       if (frame_pop) begin
         desc_valid[produce_index] <= 1'b0;
         produce_index             <= !produce_index;
@@ -218,14 +262,15 @@ module sde_input
       st_err_sof    <= 1'b0;
       st_frame_done <= 1'b0;
     end else begin
-      st_err_eol    <= store && (head_eol != pixel_last || (head_eof && !pixel_last));
-      st_err_sof    <= discard || (frame_pixel && head_sof);
-      st_frame_done <= frame_end;
+      st_err_eol    <= port_open && (pix_eol || pix_eof)
+                       || port_store && (pix_eol != port_last || (pix_eof && !port_last));
+      st_err_sof    <= port_drop || (port_store && pix_sof);
+      st_frame_done <= port_end;
     end
   end
 
-  assign st_wait_sof = !in_frame;
-  assign busy        = in_frame || pending_valid || desc_valid != 2'b00;
+  assign st_wait_sof = !port_frame;
+  assign busy        = port_frame || pending_valid || desc_valid != 2'b00;
 
   // PACKING
   logic [119:0] pack_left;
