@@ -58,6 +58,13 @@ set tap_in [get_ports {tms tdi trst_n}]
 set_input_delay {*}$at_tck -max [expr {0.5 * $tck_period}] $tap_in
 set_input_delay {*}$at_tck -min 0 $tap_in
 
+# The tdo flop leaves its reset on a falling edge, where the budget of trst_n
+# ends, so its recovery is bounded by a tck period instead. The TAP reaches no
+# shift state within three rising edges of the release (make formal-tap), so
+# the flop loads the 0 that its reset holds, whichever edge it leaves it on.
+set tdo_reset [get_pins {u_tap.tdo$*/RESETN}]
+set_max_delay $tck_period -ignore_clock_latency -from [get_ports trst_n] -to $tdo_reset
+
 # tdo is launched on the falling edge and sampled on the next rising one, so
 # the outside takes 5 ns of that 10 ns window.
 set_output_delay {*}$at_tck -max [expr {0.25 * $tck_period}] [get_ports tdo]
@@ -99,15 +106,17 @@ if {[llength $lockup_outputs]} {
 }
 
 # TCK TO CLK
-# The BIST request and checker bit are levels that enter synchronisers on clk.
-set request_sync [get_pins {u_bist.u_req_sync.meta$*/D u_bist.u_checker_sync.meta$*/D}]
+# The BIST request, the checker bit and the TAP's copy of DONE are levels that
+# enter synchronisers on clk.
+set request_sync [get_pins {u_bist.u_req_sync.meta$*/D u_bist.u_checker_sync.meta$*/D u_bist.u_done_sync.meta$*/D}]
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks tck] -to $request_sync
 set_false_path -hold -from [get_clocks tck] -to $request_sync
 
 # CLK TO TCK
 # DONE enters a tck synchroniser. The fail and aborted bits reach the TAP's
-# shift register unsynchronised, and DONE qualifies them because they are
-# static while it is set.
+# shift register unsynchronised, and the TAP's copy of DONE qualifies them.
+# The engine writes them only while it sees that copy low, so they are static
+# whenever it is high.
 set status_capture [get_pins {u_tap.u_done_sync.meta$*/D u_tap.dr_shift[*]$*/D}]
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to $status_capture
 set_false_path -hold -from [get_clocks clk] -to $status_capture

@@ -6,6 +6,7 @@ module sde_bist (
   // FROM THE TAP
   input  logic        bist_req,       // tck domain
   input  logic        tap_checker,    // tck domain
+  input  logic        tap_done,       // bist_done_clk seen in the tck domain
 
   // DATAPATH HANDSHAKE
   input  logic        seq_idle,
@@ -65,6 +66,8 @@ module sde_bist (
   logic        phase_next;
   logic [7:0]  addr_next;
   logic        run_done;
+  logic        done_seen;
+  logic        publish;
 
   // REQUEST SYNCHRONISERS
   // The request synchroniser is never reset, so a request held high through
@@ -82,6 +85,20 @@ module sde_bist (
     .d     (tap_checker),
     .q     (checker_sync)
   );
+
+  // RESULT HANDSHAKE
+  // The TAP qualifies FAIL and ABORTED with its own copy of DONE, two tck edges
+  // behind bist_done_clk. A run's results are therefore written only once
+  // that copy is seen low here, whatever cleared DONE, and stay until the next
+  // run writes them. Like the request, this synchroniser is never reset.
+  sde_sync u_done_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (tap_done),
+    .q     (done_seen)
+  );
+
+  assign publish = address == LAST_CHECK && !done_seen;
 
   // EDGE DETECTOR
   always_ff @(posedge clk) begin
@@ -126,9 +143,8 @@ module sde_bist (
       fifo_flush    <= 1'b0;
       fifo_clear    <= 1'b0;
       st_lost       <= 1'b0;
-      bist_clear    <= 1'b0;
+      bist_clear    <= 1'b1;
       bist_done_clk <= 1'b0;
-      bist_aborted  <= 1'b0;
     end else begin
       bist_exit  <= 1'b0;
       fifo_flush <= 1'b0;
@@ -139,8 +155,8 @@ module sde_bist (
       if ((state == IDLE || state == FLUSH) && req_rise) begin
         state         <= HOLD;
         bist_hold     <= 1'b1;
+        bist_clear    <= 1'b1;
         bist_done_clk <= 1'b0;
-        bist_aborted  <= 1'b0;
       end else if (state != IDLE && state != FLUSH && req_fall) begin
         state      <= state == KEEP ? IDLE : FLUSH;
         bist_hold  <= 1'b0;
@@ -174,17 +190,20 @@ module sde_bist (
             end
           end
           TAIL: begin
-            if (address == LAST_CHECK) begin
+            if (publish) begin
               state         <= KEEP;
               bist_done_clk <= 1'b1;
+              bist_aborted  <= 1'b0;
+              bist_fail     <= mem_fail;
             end
           end
           KEEP: ;
           FLUSH: begin
-            if (address == LAST_CHECK) begin
+            if (publish) begin
               state         <= IDLE;
               bist_done_clk <= 1'b1;
               bist_aborted  <= 1'b1;
+              bist_fail     <= mem_fail;
             end
           end
           default: ;
@@ -210,7 +229,7 @@ module sde_bist (
       address_load = addr_next;
     else if (state == RUN || state == HOLD)
       address_load = 8'd0;
-    else if (state == DRAIN || state == TAIL || state == FLUSH)
+    else if (state == DRAIN || ((state == TAIL || state == FLUSH) && address != LAST_CHECK))
       address_load = address + 8'd1;
   end
 
@@ -234,7 +253,5 @@ module sde_bist (
       bist_value <= element_next[0] ? phase_next : element_next != 3'd0 && !phase_next;
     end
   end
-
-  assign bist_fail = mem_fail;
 
 endmodule

@@ -8,6 +8,7 @@ module sde_tap (
   output logic        bist_req,
   output logic        bist_checker,
   input  logic        bist_done_clk,
+  output logic        bist_done_tck,     // returned to the engine
   input  logic        bist_aborted,
   input  logic [19:0] bist_fail,
   input  logic [3:0]  rev                // version field of IDCODE
@@ -117,8 +118,10 @@ module sde_tap (
     .q     (done_tck)
   );
 
-  // FAIL and ABORTED cross without a synchroniser. They are static while DONE is set.
-  assign mbist_status = done_tck ? {bist_fail, bist_aborted, 1'b1} : '0;
+  // FAIL and ABORTED cross without a synchroniser. The engine changes them only
+  // once it has seen done_tck low, so they are static while done_tck is high.
+  assign mbist_status  = done_tck ? {bist_fail, bist_aborted, 1'b1} : '0;
+  assign bist_done_tck = done_tck;
 
   // DATA REGISTER
   // One shift register serves every data register. tdi enters at the selected
@@ -147,8 +150,11 @@ module sde_tap (
   end
 
   // TDO
-  always_ff @(negedge tck) begin
-    if (state == SHIFT_IR)
+  // trst_n clears it without a tck edge, as it does the state.
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n)
+      tdo <= 1'b0;
+    else if (state == SHIFT_IR)
       tdo <= ir_shift[0];
     else if (state == SHIFT_DR)
       tdo <= dr_shift[0];

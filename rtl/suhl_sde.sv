@@ -151,6 +151,7 @@ module suhl_sde #(
   logic        bist_req;
   logic        tap_checker;
   logic        bist_done_clk;
+  logic        bist_done_tck;
   logic        bist_aborted;
   logic [19:0] bist_fail;
   logic [19:0] mem_fail;
@@ -368,6 +369,7 @@ module suhl_sde #(
     .bist_req      (bist_req),
     .bist_checker  (tap_checker),
     .bist_done_clk (bist_done_clk),
+    .bist_done_tck (bist_done_tck),
     .bist_aborted  (bist_aborted),
     .bist_fail     (bist_fail),
     .rev           (rev)
@@ -378,6 +380,7 @@ module suhl_sde #(
     .rst_n         (core_rst_n),
     .bist_req      (bist_req),
     .tap_checker   (tap_checker),
+    .tap_done      (bist_done_tck),
     .seq_idle      (seq_idle),
     .fifo_nonempty (fifo_nonempty),
     .bist_hold     (bist_hold),

@@ -99,9 +99,14 @@ from = ["u_bist.bist_done_clk*"]
 reason = "BIST done, a level into a two-flop synchroniser on tck"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.u_done_sync.q*"]
+reason = "the TAP's copy of BIST done, a level back into a two-flop synchroniser on clk"
+
+[[crossing]]
 scheme = "qualified"
-from = ["u_bist.bist_aborted*", "u_linebuf.g_row*.bist_fail*", "u_outfifo.g_bank*.bist_fail*"]
-reason = "fail and aborted bits are static while done is set, and the synchronised done selects them into the TAP's shift register"
+from = ["u_bist.bist_aborted*", "u_bist.bist_fail*"]
+reason = "the engine writes the fail and aborted bits only while it sees the TAP's copy of done low, so they are static while that copy is high and selects them into the TAP's shift register"
 
 # POWER
 # The supply bumps come from the power grid stage, which writes them as feed
