@@ -21,7 +21,8 @@ set at_clk {-clock clk_ports}
 set at_reg {-clock reg_clk_ports}
 source constraints/interfaces.sdc
 
-# scan_en only changes between shift and capture, at the tester's pace. It is
-# cut here, so that its fanout gets a buffer tree for load alone, while the
-# scan data paths stay timed for hold.
+# scan_en only changes between shift and capture, at the tester's pace, and
+# the shift mode times it against the 10 ns shift clocks. It is cut here, so
+# that its fanout gets a buffer tree for load alone, while the scan data paths
+# stay timed for hold.
 set_false_path -from [get_ports scan_en]

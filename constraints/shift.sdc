@@ -12,9 +12,12 @@ set_clock_uncertainty -setup 20 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # CASE ANALYSIS
-# Shift mode: scan_mode and scan_en are held high for the whole load and unload.
+# Shift mode: scan_mode is held high for the whole load and unload. scan_en
+# stays free, so that its path through the buffer tree to the scan flops, the
+# TAP's scan multiplexers and the clock gates' test enables is timed against
+# the shift clocks. The functional paths that this also times are met at the
+# shift period, and the crossings among them keep their bounds below.
 set_case_analysis 1 [get_ports scan_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # The tester holds rst_n and reg_rst_n inactive while it shifts. With
 # scan_mode high they would reach the flops and the outputs that the resets
@@ -63,10 +66,28 @@ set tap_in [get_ports {tms tdi trst_n}]
 set_input_delay {*}$at_tck -max [expr {0.5 * $shift_period}] $tap_in
 set_input_delay {*}$at_tck -min 0 $tap_in
 
+# The tdo flop leaves its reset on a falling edge, where the budget of trst_n
+# ends. Its recovery is bounded by a period, for the reason given in the
+# functional constraints.
+set tdo_reset [get_pins {u_tap.tdo$*/RESETN}]
+set_max_delay $shift_period -ignore_clock_latency -from [get_ports trst_n] -to $tdo_reset
+
 # tdo leaves on the falling edge, and the tester strobes it a full period
 # later, on the next falling edge.
 set_output_delay {*}$at_tck -clock_fall -max [expr {0.5 * $shift_period}] [get_ports tdo]
 set_output_delay {*}$at_tck -clock_fall -min 0 [get_ports tdo]
+
+# CROSSINGS
+# With scan_en free the synchronisers' first stages and the TAP's status
+# capture are timed from the other clock. They keep the functional mode's
+# bound of one clk period and no hold check, as crossings do in every mode.
+set crossing_bound 680
+set tck_to_clk [get_pins {u_bist.u_req_sync.meta$*/D u_bist.u_checker_sync.meta$*/D u_bist.u_done_sync.meta$*/D}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks tck] -to $tck_to_clk
+set_false_path -hold -from [get_clocks tck] -to $tck_to_clk
+set clk_to_tck [get_pins {u_tap.u_done_sync.meta$*/D u_tap.dr_shift[*]$*/D}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to $clk_to_tck
+set_false_path -hold -from [get_clocks clk] -to $clk_to_tck
 
 # RESETS
 set_input_delay {*}$at_clk -max [expr {0.5 * $shift_period}] [get_ports rst_n]
