@@ -285,7 +285,7 @@ gds-fault: $(BUILD)/final.odb
 # SIGNOFF_ARGS takes --record or --release. Six jobs peaked at about 12 GB.
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 6
-OWN_CHECKS = scan-sim scan-sim-fault bist-sim bist-sim-fault x-check x-check-fault formal-tap formal-tap-fault power power-fault
+OWN_CHECKS = scan-sim scan-sim-fault bist-sim bist-sim-fault x-check x-check-fault x-check-tdo-fault formal-tap formal-tap-fault power power-fault
 
 .PHONY: signoff
 signoff: final report gds gds-fault check-routed-slack check-floorplan check-floorplan-fault check-final \

@@ -298,6 +298,22 @@ def plant_output(args):
     print(f"{args.port}: driver pin {match.group(1)} moved to the new net {cut}, the port floats")
 
 
+def plant_reset(args):
+    """Ties the reset pin of one flop high, so the flop keeps its power-up value."""
+    text = read_file(args.netlist)
+    instances = read_instances(text)
+    pin = re.compile(rf"\.{args.pin}\(([^()]*)\)")
+    names = [name for name in instances if name.startswith(args.flop + "$")
+             and pin.search(text, instances[name][1], instance_text(text, instances[name][1]))]
+    if len(names) != 1:
+        fail(f"found {len(names)} instances named {args.flop}$* with a {args.pin} pin, expected one")
+    cell, start = instances[names[0]]
+    match = pin.search(text, start, instance_text(text, start))
+    begin, end = match.start(1), match.end(1)
+    Path(args.out).write_text(text[:begin] + "1'b1" + text[end:])
+    print(f"{names[0]} ({cell}): {args.pin} moved from {match.group(1).strip()} to 1'b1, the flop has no reset")
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -325,9 +341,15 @@ def main():
     output.add_argument("--port", default="res_valid")
     output.add_argument("--out", required=True)
 
+    reset = commands.add_parser("plant-reset")
+    reset.add_argument("--netlist", required=True)
+    reset.add_argument("--flop", default="u_tap.tdo")
+    reset.add_argument("--pin", default="RESETN")
+    reset.add_argument("--out", required=True)
+
     args = parser.parse_args()
     {"models": write_models, "chains": write_chains, "plant-scan": plant_scan,
-     "plant-output": plant_output}[args.command](args)
+     "plant-output": plant_output, "plant-reset": plant_reset}[args.command](args)
 
 
 if __name__ == "__main__":

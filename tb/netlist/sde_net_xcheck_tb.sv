@@ -122,20 +122,16 @@ module sde_net_xcheck_tb;
   );
 
   // PORT MONITOR
-  // Control outputs are sampled in mid-cycle from the release of the resets
-  // on. tdo joins them at the first falling tck edge after trst_n ends,
-  // because the TAP launches it there and holds nothing before.
+  // Every control output, tdo among them, is sampled in mid-cycle from the
+  // release of rst_n and reg_rst_n on.
   bit    watching = 1'b0;
-  bit    tdo_driven = 1'b0;
+  string phase = "reset";
   int    unknown_samples = 0;
   int    watched_cycles = 0;
   int    port_samples [string];
   time   port_first [string];
+  string port_phase [string];
   string port_order [$];
-
-  always @(negedge tck)
-    if (watching && trst_n === 1'b1)
-      tdo_driven <= 1'b1;
 
   task automatic watch(input string port, input logic value);
     if (!$isunknown(value))
@@ -144,9 +140,10 @@ module sde_net_xcheck_tb;
     if (!port_samples.exists(port)) begin
       port_samples[port] = 0;
       port_first[port] = $time;
+      port_phase[port] = phase;
       port_order.push_back(port);
       if (port_order.size() == 1)
-        $display("[%0t ps] first unknown output: %s is %b", $time, port, value);
+        $display("[%0t ps] first unknown output: %s is %b (%s)", $time, port, value, phase);
     end
     port_samples[port]++;
   endtask
@@ -163,21 +160,26 @@ module sde_net_xcheck_tb;
       watch("axil_rvalid", axil_rvalid);
       for (int chain = 0; chain < 16; chain++)
         watch($sformatf("scan_out[%0d]", chain), scan_out[chain]);
-      if (tdo_driven)
-        watch("tdo", tdo);
+      watch("tdo", tdo);
     end
 
+  task automatic enter(input string name);
+    phase = name;
+    $display("[%0t ps] %s", $time, name);
+  endtask
+
   // SEQUENCE
-  // From X with the clocks running: all three resets, a release on a
-  // register edge, one AXI read and one IDCODE scan, then idle cycles.
+  // From X with clk running and tck stopped. trst_n is low from the start, as
+  // in mission mode, while rst_n and reg_rst_n are released on a register
+  // edge. tck stays stopped through the release of trst_n and a second pulse,
+  // then runs for one AXI read and one IDCODE scan, and stops again before a
+  // last pulse and idle cycles.
   initial begin
     axil_result_t result;
     logic [3:0]  captured;
     logic [63:0] idcode;
 
     $display("four-state run from X, clk %0.3f ns", period_ns);
-    tap.start_clock();
-    tap.pulse_trst(40.0);
     repeat (16)
       @(posedge clk);
     @(posedge clk iff axil_clk_en);
@@ -185,9 +187,22 @@ module sde_net_xcheck_tb;
     rst_n = 1'b1;
     reg_rst_n = 1'b1;
     watching = 1'b1;
-
-    repeat (64)
+    enter("trst_n low, tck stopped");
+    repeat (IDLE_CYCLES)
       @(posedge clk);
+
+    enter("trst_n released, tck stopped");
+    tap.pulse_trst(0.0);
+    repeat (IDLE_CYCLES)
+      @(posedge clk);
+
+    enter("trst_n pulsed, tck stopped");
+    tap.pulse_trst(40.0);
+    repeat (IDLE_CYCLES)
+      @(posedge clk);
+
+    enter("tck running");
+    tap.start_clock();
     axil.transfer(1'b0, 1'b1, 12'h014, 32'h0, 4'h0, TOGETHER, 1'b0, result);
     $display("ID reads %h (expected %h)", result.data, ID_VALUE);
     tap.ir_scan(4'b0001, captured);
@@ -196,18 +211,22 @@ module sde_net_xcheck_tb;
     repeat (IDLE_CYCLES)
       @(posedge clk);
 
-    $display("%0d clk cycles watched, tdo watched: %s", watched_cycles, tdo_driven ? "yes" : "no");
+    enter("tck stopped, trst_n pulsed");
+    tap.stop_clock();
+    tap.pulse_trst(40.0);
+    repeat (IDLE_CYCLES)
+      @(posedge clk);
+
+    $display("%0d clk cycles watched", watched_cycles);
     foreach (port_order[i])
-      $display("unknown %s: %0d of %0d samples, first at %0t ps", port_order[i], port_samples[port_order[i]],
-               watched_cycles, port_first[port_order[i]]);
-    if (!tdo_driven)
-      $display("X-CHECK FAIL: tdo was never driven");
-    else if (unknown_samples == 0)
+      $display("unknown %s: %0d of %0d samples, first at %0t ps (%s)", port_order[i], port_samples[port_order[i]],
+               watched_cycles, port_first[port_order[i]], port_phase[port_order[i]]);
+    if (unknown_samples == 0)
       $display("X-CHECK PASS: no unknown control output after reset");
     else
       $display("X-CHECK FAIL: %0d ports unknown after reset, first %s at %0t ps", port_order.size(), port_order[0],
                port_first[port_order[0]]);
-    if (!tdo_driven || unknown_samples > 0)
+    if (unknown_samples > 0)
       $error("unknown control outputs after reset");
     $finish;
   end
