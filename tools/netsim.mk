@@ -11,7 +11,7 @@ SCAN_BENCH  := tb/netlist/sde_net_scan_tb.sv
 BIST_BENCH  := tb/sde_tb_pkg.sv tb/sde_tb_tap.sv tb/netlist/sde_net_bist_tb.sv
 XCHECK_BENCH := tb/sde_tb_rev_pkg.sv tb/sde_tb_pkg.sv tb/sde_tb_axil.sv tb/sde_tb_tap.sv tb/netlist/sde_net_xcheck_tb.sv
 
-.PHONY: netsim scan-sim scan-sim-fault bist-sim bist-sim-fault x-check x-check-fault
+.PHONY: netsim scan-sim scan-sim-fault bist-sim bist-sim-fault x-check x-check-fault x-check-tdo-fault
 netsim: scan-sim bist-sim x-check
 
 # MODELS AND CHAIN LENGTHS
@@ -108,4 +108,17 @@ x-check-fault:
 	  echo "x-check failed on res_valid, as it should"; \
 	else \
 	  tail -25 $(NETSIM_FAULTS)/xcheck.log; echo "x-check failed, but not on res_valid"; exit 1; \
+	fi
+
+# The tdo flop loses its reset and keeps its power-up value until tck runs.
+x-check-tdo-fault:
+	$(netsim_models)
+	python3 scripts/netsim.py plant-reset --netlist $(NETLIST) --flop u_tap.tdo --pin RESETN --out $(NETSIM_FAULTS)/tdo_no_reset.v
+	@if $(call netsim_run,sde_net_xcheck_tb,$(NETSIM_FAULTS)/tdo_no_reset.v,$(XCHECK_BENCH),$(NETSIM_FAULTS)/xcheck_tdo.log); then \
+	  echo "x-check passed a tdo without reset"; exit 1; \
+	elif grep -q "^X-CHECK FAIL" $(NETSIM_FAULTS)/xcheck_tdo.log && grep -q "^unknown tdo:" $(NETSIM_FAULTS)/xcheck_tdo.log; then \
+	  grep "^unknown tdo:" $(NETSIM_FAULTS)/xcheck_tdo.log; \
+	  echo "x-check failed on tdo, as it should"; \
+	else \
+	  tail -25 $(NETSIM_FAULTS)/xcheck_tdo.log; echo "x-check failed, but not on tdo"; exit 1; \
 	fi
