@@ -54,7 +54,7 @@ module suhl_sde #(
   output logic [15:0] scan_out
 );
 
-  localparam logic [3:0] REVISION = 4'd3;  // release 1.2
+  localparam logic [3:0] REVISION = 4'd5;  // release 1.3
 
   // RESETS AND REGISTER CLOCK
   logic       core_rst_n;
