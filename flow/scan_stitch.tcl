@@ -87,6 +87,7 @@ proc add_cell {master_name name x y} {
 # SCAN ELEMENTS
 # {name x y clock_net si_iterm qn_iterm} for every scan flop, and for every
 # asynchronous flop through the multiplexer that the swap put in front of it.
+# The swap leaves the falling-edge tdo flop without one, and off the chains.
 set elements {}
 foreach inst [$block getInsts] {
   if {[string match spare_* [$inst getName]]} continue
@@ -94,7 +95,9 @@ foreach inst [$block getInsts] {
   if {[string match SDFHx1_* $master_name]} {
     set scan_input [$inst findITerm SI]
   } elseif {[string match DFFASRHQNx1_* $master_name]} {
-    set scan_input [[$block findInst [$inst getName]_scan_mux] findITerm A1]
+    set mux [$block findInst [$inst getName]_scan_mux]
+    if {$mux eq "NULL"} continue
+    set scan_input [$mux findITerm A1]
   } else {
     continue
   }

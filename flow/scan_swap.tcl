@@ -22,6 +22,7 @@ proc connect {inst pin net} {
 # name. SI stays open until the chains are stitched.
 set swapped 0
 set muxed 0
+set unscanned 0
 set inverter ""
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -44,6 +45,18 @@ foreach inst [$block getInsts] {
   } elseif {[string match DFFASRHQNx1_* $master_name]} {
     # The kit has no scan flop with an asynchronous reset, so the TAP's flops
     # get an AND-OR multiplexer in front of D instead: SI when scan_en is high.
+    # The falling-edge tdo flop, clocked through an inverter, stays off the
+    # chains: it would take scan_en half a period after the rising edge, which
+    # the shift mode's 5 ns outside leaves no time for.
+    set clock_driver [[$inst findITerm CLK] getNet]
+    set inverted 0
+    foreach iterm [$clock_driver getITerms] {
+      if {[$iterm isOutputSignal] && [string match INV* [[[$iterm getInst] getMaster] getName]]} { set inverted 1 }
+    }
+    if {$inverted} {
+      incr unscanned
+      continue
+    }
     if {$inverter eq ""} {
       set inverter [odb::dbInst_create $block [twin $master_name $scan_inv_cell] scan_en_inverter]
       set scan_disable [odb::dbNet_create $block scan_en_n]
@@ -68,6 +81,6 @@ foreach inst [$block getInsts] {
   }
 }
 global_connect
-puts "scan swap: $swapped flops replaced, $muxed asynchronous flops behind a scan multiplexer"
+puts "scan swap: $swapped flops replaced, $muxed asynchronous flops behind a scan multiplexer, $unscanned falling-edge flops left off the chains"
 
 save_stage scan_swap

@@ -369,8 +369,11 @@ class Checker:
                     f"{len(missing_latches)} missing, first {missing_latches[:2]}")
         self.expect(not first_stages, "synchroniser first stages inside their chains",
                     f"{len(first_stages)} drive a latch or a scan output, first {first_stages[:2]}")
+        # An asynchronous flop counts only behind its scan multiplexer, which
+        # the falling-edge tdo flop does not get.
         total = sum(1 for name, master in masters.items()
-                    if master.startswith(("SDFH", "DFFASRHQN")) and not name.startswith(SPARE))
+                    if (master.startswith("SDFH") or master.startswith("DFFASRHQN") and f"{name}_scan_mux" in masters)
+                    and not name.startswith(SPARE))
         self.expect(sum(lengths) == total, "every scan flop on a chain", f"{sum(lengths)} of {total}")
 
         # scan_en reaches its loads through a buffer tree

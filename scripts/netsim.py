@@ -227,7 +227,10 @@ def write_chains(args):
     spares = {name for name in netlist.cells if name.startswith(SPARE)}
     spare_flops = {name for name in spares if netlist.cells[name].startswith(SCAN_CELLS)}
     print(f"spares: {len(spares)} cells named {SPARE}*, {len(spare_flops)} of them scan flops, in no chain")
-    scan_elements = {name for name, cell in netlist.cells.items() if cell.startswith(SCAN_CELLS)} - spares
+    # An asynchronous flop is a scan element only behind its scan multiplexer,
+    # which the falling-edge tdo flop does not get.
+    scan_elements = {name for name, cell in netlist.cells.items() if cell.startswith(SCAN_CELLS)
+                     and (cell.startswith("SDFHx1_") or f"{name}_scan_mux" in netlist.cells)} - spares
     listed = [member for chain in chains.values() for member in chain["members"]]
     chained = [member for member in listed if member in spares]
     if chained:
