@@ -63,6 +63,15 @@ proc place_cluster {rows x y} {
   }
   set width [tcl::mathfunc::max {*}$widths]
   set height [expr {[llength $rows] * $::row_height}]
+
+  # A target inside a macro moves below it, because the search stays within
+  # a few rows and the macros stand on the north side of the core.
+  foreach box $::obstacles {
+    lassign $box bx0 by0 bx1 by1
+    if {$x > $bx0 && $x < $bx1 && $y > $by0 && $y < $by1 && $by1 - $by0 > 10 * $::row_height} {
+      set y [expr {$by0 - $height}]
+    }
+  }
   set x0 [snap_site [expr {$x - $width / 2}]]
   set y0 [snap_row [expr {$y - $height / 2}]]
   for {set step 0} {$step < 2000} {incr step} {
