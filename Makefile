@@ -362,6 +362,14 @@ port-slack: $(BUILD)/final.odb
 	$(call run_session,scripts/port_slack.tcl,$(BUILD)/reports/port_slack_slow.txt,FLOW_BUILD=$(BUILD) PORT_CORNER=slow)
 	$(call run_session,scripts/port_slack.tcl,$(BUILD)/reports/port_slack_fast.txt,FLOW_BUILD=$(BUILD) PORT_CORNER=fast)
 
+# The scan enable's slack and insertion delay in the shift mode, at both
+# corners, for the integration notes.
+.PHONY: scan-en-timing
+scan-en-timing: $(BUILD)/final.odb
+	$(call run_session,scripts/scan_en_timing.tcl,$(BUILD)/reports/scan_en_slow.txt,FLOW_BUILD=$(BUILD) PORT_CORNER=slow)
+	$(call run_session,scripts/scan_en_timing.tcl,$(BUILD)/reports/scan_en_fast.txt,FLOW_BUILD=$(BUILD) PORT_CORNER=fast)
+	@grep -h "^scan_en\|^worst\|^insertion" $(BUILD)/reports/scan_en_slow.txt $(BUILD)/reports/scan_en_fast.txt
+
 # Further DRC draws of the release's GDS: SEED=N into build/signoff/drc_seedN,
 # with the GDS's hash written beside the run when it did not change during it.
 # drc-windows lists each draw's windows and those that no draw checked.
