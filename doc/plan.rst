@@ -129,11 +129,15 @@ Each domain has its own reset:
   frame in flight, because the datapath works from shadow copies taken at the
   frame start.
 * ``trst_n`` resets the TAP without any ``tck`` edge. The TAP state, the
-  instruction register and the MBIST_CTRL register are flops with a true
-  asynchronous reset (``DFFASRHQNx1``), each with its own scan multiplexer in
-  front of D, so that the TAP holds Test-Logic-Reset and a BIST request of 0
-  from the moment ``trst_n`` falls until the first ``tck`` edge after its
-  release. The release of ``trst_n`` is timed as a ``tck`` input.
+  instruction register, the MBIST_CTRL register and the ``tdo`` flop are flops
+  with a true asynchronous reset (``DFFASRHQNx1``), so that the TAP holds
+  Test-Logic-Reset, a BIST request of 0 and ``tdo`` at 0 from the moment
+  ``trst_n`` falls until the first ``tck`` edge after its release. All but the
+  ``tdo`` flop have a scan multiplexer in front of D. The release of ``trst_n`` is timed as
+  a ``tck`` input. The ``tdo`` flop leaves its reset on a falling edge, where
+  that budget ends, so its release is bounded by a ``tck`` period instead. A
+  proof shows that the TAP reaches no shift state within three rising edges of
+  the release, so the flop then loads the 0 that its reset holds.
 * With ``scan_mode`` high the reset synchronisers are bypassed, so the reset pins
   control the flops directly.
 
@@ -149,6 +153,11 @@ capture    1               0            0                         as func
 bist       0               0            1                         as func
 =========  ==============  ===========  ========================  ===================
 
+The shift mode holds ``scan_en`` at 1 for the tester but leaves it free in
+timing, so that its path through the buffer tree to the scan flops, the TAP's
+scan multiplexers and the clock gates' test enables is timed against the
+shift clocks, with 5 ns of the 10 ns period outside.
+
 Crossings
 ~~~~~~~~~
 
@@ -157,8 +166,13 @@ Signal                            Scheme          Notes
 ================================  ==============  ==============================
 BIST request, ``tck`` to ``clk``  synchroniser    a level; the engine starts on
                                                   its rising edge
-BIST done, ``clk`` to ``tck``     synchroniser    qualifies the fail bits
-BIST fail and aborted bits        qualified       static while done is set
+BIST done, ``clk`` to ``tck``     synchroniser    qualifies the fail and
+                                                  aborted bits
+BIST done, back to ``clk``        synchroniser    the engine writes a run's
+                                                  results only while it sees
+                                                  the TAP's copy low
+BIST fail and aborted bits        qualified       static while the TAP's copy
+                                                  of done is high
 ``rst_n``, ``reg_rst_n``          reset           two flops and a third stage
 register values to ``clk``        synchronous     ``reg_clk`` is ``clk`` gated
 ================================  ==============  ==============================
@@ -172,7 +186,10 @@ Frame protocol
 A frame is ``H`` rows of ``W = 16 * WIDTH`` pixel pairs, marked by ``pix_sof``,
 ``pix_eol`` and ``pix_eof``. The block counts ``W`` pixels per row itself,
 discards pixels until ``pix_sof`` whenever no frame is open, and copies
-``WIDTH``, ``BASE`` and ``TAU`` at the frame start. For each frame it gives
+``WIDTH``, ``BASE`` and ``TAU`` at the frame start. The input stage opens and
+closes a frame, and checks each pixel's flags, at the ``clk`` edge that takes
+the pixel at the port, and the pixels that wait in its skid buffer carry that
+decision. For each frame it gives
 ``H * W`` results in raster order. The rules for each flag, for errors and for
 aborted frames are in the interface notes.
 
@@ -331,7 +348,10 @@ The sequencer issues a slot when the rows it needs are written far enough
 complete or outside the frame) and the output FIFO has a credit for every
 result that the slot may produce. A frame's last four output rows need no
 further input, so they are produced while the next frame's first rows are
-written, and ``pix_ready`` stays high across the boundary.
+written, and ``pix_ready`` stays high across the boundary when every frame has
+at least five rows. The input stage holds two frames, and a third waits at
+its first pixel until the oldest has been produced, so a shorter frame can
+hold the input off for up to four row times. No result is lost.
 
 Vertical sums and mean
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -594,13 +614,13 @@ Offset      Name        Fields
 ``0x00C``   TAU         ``[7:0]`` reliability threshold in 1/256 (reset 64)
 ``0x010``   STATUS      ``[0]`` BUSY, ``[1]`` BIST, ``[2]`` WAIT_SOF, ``[8]``
                         ERR_EOL, ``[9]`` ERR_SOF, ``[10]`` LOST, ``[31:16]`` FRAMES
-``0x014``   ID          ``0x5DE0_0200``: ``[31:12]`` ``0x5DE00``, ``[11:8]``
+``0x014``   ID          ``0x5DE0_0500``: ``[31:12]`` ``0x5DE00``, ``[11:8]``
                         revision, ``[7:0]`` 0
 ==========  ==========  ==========================================================
 
 Error bits are sticky and cleared by writing 1. The interface notes give the
-rest. The revision is 2 in release 1.1 and is also read in IDCODE (section
-"RTL freeze").
+rest. The revision is 5 in release 1.3 and is also read in IDCODE (section
+"RTL freeze"). The integration notes list the revision of every release.
 
 Test access port
 ~~~~~~~~~~~~~~~~
@@ -610,7 +630,7 @@ An IEEE 1149.1 TAP on ``tck`` with a 4-bit instruction register:
 =========  ==============  ========================================================
 Code       Instruction     Data register
 =========  ==============  ========================================================
-``0001``   IDCODE          32 bits, ``0x25DE0001``, ``[31:28]`` the revision.
+``0001``   IDCODE          32 bits, ``0x55DE0001``, ``[31:28]`` the revision.
                            Selected after reset.
 ``1000``   MBIST_CTRL      2 bits: ``[0]`` REQ, ``[1]`` CHECKER
 ``1001``   MBIST_STATUS    22 bits: ``[0]`` DONE, ``[1]`` ABORTED, ``[21:2]`` FAIL
@@ -626,8 +646,12 @@ cycles per run. Value 0 is the background, value 1 its inverse. CHECKER = 0
 gives the solid background (all zeros); CHECKER = 1 a checkerboard, alternating
 bits and inverted on odd addresses. The FIFO macros use the low 64 bits of each
 pattern. Each SRAM wrapper holds the BIST input multiplexer, a comparator and a
-sticky fail bit. FAIL bit ``i`` is macro ``i``: left line buffer 0 to 7, right
-line buffer 8 to 15, FIFO 16 to 19.
+sticky fail bit, which ``rst_n``, each request and the start of March C-
+clear. FAIL bit ``i`` is macro ``i``: left line buffer 0 to 7, right line
+buffer 8 to 15, FIFO 16 to 19. The engine copies the fail bits and its
+ABORTED bit into registers of its own as it sets DONE, and only once it sees
+the TAP's copy of DONE low. ``rst_n`` and a new request clear DONE but not
+those registers, so the TAP never reads a new result under an old DONE.
 
 On a rising request the engine holds the input (``pix_ready`` low), lets the
 sequencer stop issuing slots and waits 256 cycles for the datapath to drain,
@@ -642,12 +666,14 @@ waits for ``pix_sof``. A request that falls before the run ends sets ABORTED.
 Scan
 ~~~~
 
-Every flop is replaced by an ``SDFHx1`` scan flop after synthesis and stitched
+Every plain flop is replaced by an ``SDFHx1`` scan flop after synthesis and stitched
 after the first global placement into 16 chains, one per vertical slice of the
 strip, ordered by placement, with lengths within 2% of the mean and no hop over
 40 um. A lockup latch goes wherever a chain passes from one clock to another.
-The asynchronous-reset flops of the TAP get a scan multiplexer in front of D.
-In the RTL ``scan_out`` is tied low and ``scan_in`` is unused. Both are wired by
+The asynchronous-reset flops of the TAP get a scan multiplexer in front of D,
+except the falling-edge ``tdo`` flop, which stays off the chains: it would
+take ``scan_en`` half a period after the rising edge, and the shift mode's
+5 ns outside leaves no time for that. In the RTL ``scan_out`` is tied low and ``scan_in`` is unused. Both are wired by
 the scan insertion. The spare flops are added after the stitch and are on no
 chain (section "Spare groups and revision cells").
 
@@ -753,6 +779,18 @@ Every gate is also open while the core reset is applied and while
 BIST engine and the macros' BIST port registers and checkers stay on the free
 clock. 22,912 of the 26,707 registers sit behind a gate. The locked testbench
 judges that the function is unchanged.
+
+Release 1.3 makes the third RTL change after the freeze, with revision 5
+(IDCODE ``0x55DE0001``, ID ``0x5DE0_0500``). Revision 4 went to the dry run of
+a metal-only ECO on release 1.2, which was never released. The reason is four
+rules of the interface notes that release 1.2 broke in directed testbench
+runs: a frame whose ``pix_sof`` pixel had been taken stopped when ENABLE
+fell, ``tdo`` kept its value through ``trst_n``, and MBIST_STATUS reported
+failures that no run had read and could show a passing run after an aborted
+one. The input stage now decides at the port, the ``tdo`` flop has the TAP's
+reset, and the BIST results cross under the handshake of section "Memory
+BIST". The same release times ``scan_en`` in the shift mode, which is a
+constraint change.
 
 The outline was derived at the first freeze from a start utilisation of 62%
 over the synthesised cells and the 20 macros (62.0% at ``e2e6be5``), and it is
