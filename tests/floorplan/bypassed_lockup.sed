@@ -1,2 +1,2 @@
-/^ *- _015890_ /s/( scan_lockup_10_0 D )/( u_tap.dr_shift\\[31\\]$_DFFE_PP_ SI )/
-/^ *- scan_lockup_q_10_0 /s/ ( u_tap\.dr_shift\\\[31\\\]\$_DFFE_PP_ SI )//
+/^ *- _026645_ /s/( scan_lockup_9_1 D )/( u_tap.dr_shift\\[2\\]$_DFFE_PP_ SI )/
+/^ *- scan_lockup_q_9_1 /s/ ( u_tap\.dr_shift\\\[2\\\]\$_DFFE_PP_ SI )//
