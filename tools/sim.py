@@ -29,7 +29,7 @@ def kit_models(rtl_files, kit_dir):
 
 
 def run_name(plusargs, index):
-    match = re.search(r"\+test=(\w+)", plusargs)
+    match = re.search(r"\+(?:test|exp)=(\w+)", plusargs)
     return match.group(1) if match else f"run{index}"
 
 
@@ -41,10 +41,19 @@ def main():
     parser.add_argument("--period-ns", default="0.680")
     parser.add_argument("--threads", default="4")
     parser.add_argument("--simulator", default="poppy")
+    parser.add_argument("--top", help="another bench top, in place of design.json's")
+    parser.add_argument("--bench-files", nargs="*", default=[], help="files of that bench after the bench's own")
+    parser.add_argument("--runs", nargs="*", default=[], help="plusargs of each run of that bench")
     args = parser.parse_args()
 
     design = json.loads(Path(args.design).read_text())
     bench = design["bench"]
+    # A measurement bench prints its figures and no verdict, so its runs pass
+    # on a clean exit alone.
+    measurement = args.top is not None
+    if measurement:
+        shared = [name for name in bench["files"] if not name.endswith("suhl_sde_tb.sv")]
+        bench = dict(bench, top=args.top, files=shared + args.bench_files, plusargs=args.runs)
     build = Path(args.build)
     build.mkdir(parents=True, exist_ok=True)
 
@@ -75,8 +84,14 @@ def main():
         log.write_text(result.stdout)
 
         output = result.stdout.splitlines()
-        passed = "BENCH PASS" in output and "BENCH FAIL" not in output and result.returncode == 0
-        verdict = "BENCH PASS" if passed else "BENCH FAIL"
+        if measurement:
+            passed = result.returncode == 0
+        else:
+            passed = "BENCH PASS" in output and "BENCH FAIL" not in output and result.returncode == 0
+        if measurement:
+            verdict = "ran" if passed else "failed"
+        else:
+            verdict = "BENCH PASS" if passed else "BENCH FAIL"
         first_error = next((line for line in output if ERROR_LINE.search(line)), "")
         if not passed:
             failed.append(name)
