@@ -285,7 +285,7 @@ gds-fault: $(BUILD)/final.odb
 # SIGNOFF_ARGS takes --record or --release. Six jobs peaked at about 12 GB.
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 6
-OWN_CHECKS = scan-sim scan-sim-fault bist-sim bist-sim-fault x-check x-check-fault x-check-tdo-fault formal-tap formal-tap-fault power power-fault
+OWN_CHECKS = scan-sim scan-sim-fault bist-sim bist-sim-fault x-check x-check-fault x-check-tdo-fault power power-fault
 
 .PHONY: signoff
 signoff: final report gds gds-fault check-routed-slack check-floorplan check-floorplan-fault check-final \
@@ -442,39 +442,6 @@ check-spares-gated-fault: $(BUILD)/final.odb
 	  echo "check_spares.py failed on the gated clock leaves, as it should"; \
 	else \
 	  cat $(BUILD)/faults/gated_leaves.log; echo "check_spares.py failed for another reason"; exit 1; \
-	fi
-
-# TDO RESET RELEASE
-# The constraints bound the release of the tdo flop's reset in place of its
-# recovery check. This proof gives the reason: the TAP is in no shift state
-# within three rising tck edges of the release, so the flop loads 0.
-.PHONY: formal-tap formal-tap-fault
-FORMAL_TAP = $(BUILD)/formal/tap
-FORMAL_FILES = rtl/sde_sync.sv rtl/sde_tap.sv tests/formal/tap_release.sv tests/formal/tap_release.sby
-
-formal-tap:
-	rm -rf $(FORMAL_TAP) && mkdir -p $(FORMAL_TAP)
-	cp $(FORMAL_FILES) $(FORMAL_TAP)/
-	@if (cd $(FORMAL_TAP) && timeout 600 sby -f tap_release.sby > sby.log 2>&1) && grep -q "DONE (PASS" $(FORMAL_TAP)/sby.log; then \
-	  grep "summary: successful proof\|DONE" $(FORMAL_TAP)/sby.log; \
-	else \
-	  tail -20 $(FORMAL_TAP)/sby.log; echo "the TAP release proof did not pass"; exit 1; \
-	fi
-
-# The proof must fail on a TAP whose Run-Test/Idle moves straight to Shift-DR.
-formal-tap-fault:
-	rm -rf $(FORMAL_TAP)_fault && mkdir -p $(FORMAL_TAP)_fault
-	cp $(FORMAL_FILES) $(FORMAL_TAP)_fault/
-	sed -i -f tests/formal/tap_shift_early.sed $(FORMAL_TAP)_fault/sde_tap.sv
-	@if cmp -s $(FORMAL_TAP)_fault/sde_tap.sv rtl/sde_tap.sv; then \
-	  echo "tests/formal/tap_shift_early.sed changed nothing"; exit 1; \
-	elif (cd $(FORMAL_TAP)_fault && timeout 600 sby -f tap_release.sby > sby.log 2>&1); then \
-	  echo "the TAP release proof passed a TAP that shifts early"; exit 1; \
-	elif grep -q "DONE (FAIL" $(FORMAL_TAP)_fault/sby.log && grep -q "failed assertion" $(FORMAL_TAP)_fault/sby.log; then \
-	  grep "failed assertion" $(FORMAL_TAP)_fault/sby.log | head -1; \
-	  echo "the TAP release proof failed on the early shift, as it should"; \
-	else \
-	  tail -20 $(FORMAL_TAP)_fault/sby.log; echo "the TAP release proof failed for another reason"; exit 1; \
 	fi
 
 clean:

@@ -46,7 +46,7 @@ check-slack: $(BUILD)/reports/place_timing.txt
 # Scan shift, memory BIST and unknown outputs on the final netlist, each with
 # its planted fault.
 ci-netsim: final
-	$(MAKE) scan-sim scan-sim-fault bist-sim bist-sim-fault x-check x-check-fault x-check-tdo-fault formal-tap formal-tap-fault
+	$(MAKE) scan-sim scan-sim-fault bist-sim bist-sim-fault x-check x-check-fault x-check-tdo-fault
 
 # Routed setup at the slow corner and hold at the fast one, on extracted wires.
 check-routed-slack: report

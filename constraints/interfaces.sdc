@@ -58,13 +58,6 @@ set tap_in [get_ports {tms tdi trst_n}]
 set_input_delay {*}$at_tck -max [expr {0.5 * $tck_period}] $tap_in
 set_input_delay {*}$at_tck -min 0 $tap_in
 
-# The tdo flop leaves its reset on a falling edge, where the budget of trst_n
-# ends, so its recovery is bounded by a tck period instead. The TAP reaches no
-# shift state within three rising edges of the release (make formal-tap), so
-# the flop loads the 0 that its reset holds, whichever edge it leaves it on.
-set tdo_reset [get_pins {u_tap.tdo$*/RESETN}]
-set_max_delay $tck_period -ignore_clock_latency -from [get_ports trst_n] -to $tdo_reset
-
 # tdo is launched on the falling edge and sampled on the next rising one, so
 # the outside takes 5 ns of that 10 ns window.
 set_output_delay {*}$at_tck -max [expr {0.25 * $tck_period}] [get_ports tdo]

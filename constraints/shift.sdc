@@ -66,12 +66,6 @@ set tap_in [get_ports {tms tdi trst_n}]
 set_input_delay {*}$at_tck -max [expr {0.5 * $shift_period}] $tap_in
 set_input_delay {*}$at_tck -min 0 $tap_in
 
-# The tdo flop leaves its reset on a falling edge, where the budget of trst_n
-# ends. Its recovery is bounded by a period, for the reason given in the
-# functional constraints.
-set tdo_reset [get_pins {u_tap.tdo$*/RESETN}]
-set_max_delay $shift_period -ignore_clock_latency -from [get_ports trst_n] -to $tdo_reset
-
 # tdo leaves on the falling edge, and the tester strobes it a full period
 # later, on the next falling edge.
 set_output_delay {*}$at_tck -clock_fall -max [expr {0.5 * $shift_period}] [get_ports tdo]

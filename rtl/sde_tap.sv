@@ -150,9 +150,21 @@ module sde_tap (
   end
 
   // TDO
-  // trst_n clears it without a tck edge, as it does the state.
-  always_ff @(negedge tck or negedge trst_n) begin
+  // trst_n clears tdo without a tck edge, as it does the state. The flop
+  // leaves that reset at the first rising edge after trst_n, through a flop
+  // of its own, so the release lands half a period from the falling edge
+  // that clocks it.
+  logic tdo_reset_n;
+
+  always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n)
+      tdo_reset_n <= 1'b0;
+    else
+      tdo_reset_n <= 1'b1;
+  end
+
+  always_ff @(negedge tck or negedge tdo_reset_n) begin
+    if (!tdo_reset_n)
       tdo <= 1'b0;
     else if (state == SHIFT_IR)
       tdo <= ir_shift[0];

@@ -89,12 +89,6 @@ modes = ["func", "bist"]
 reason = "asynchronous reset pins, each through a two-flop synchroniser on its own clock"
 
 [[crossing]]
-scheme = "other"
-from = ["trst_n"]
-to = ["u_tap.tdo"]
-reason = "trst_n clears the tdo flop at once, and the release is bounded by a tck period in place of a recovery check, because the flop leaves its reset on a falling edge, where the budget of trst_n ends. The TAP reaches no shift state within three rising edges of the release (make formal-tap, a proof by induction), so the flop loads the 0 that its reset holds, whichever edge it leaves the reset on"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_tap.mbist_ctrl*"]
 reason = "BIST request and checker bit, levels from the TAP into two-flop synchronisers on clk"
