@@ -1,2 +1,2 @@
-/^ *- _026645_ /s/( scan_lockup_9_1 D )/( u_tap.dr_shift\\[2\\]$_DFFE_PP_ SI )/
-/^ *- scan_lockup_q_9_1 /s/ ( u_tap\.dr_shift\\\[2\\\]\$_DFFE_PP_ SI )//
+/^ *- _026472_ /s/( scan_lockup_10_0 D )/( u_tap.ir_shift\\[1\\]$_DFFE_PP_ SI )/
+/^ *- scan_lockup_q_10_0 /s/ ( u_tap\.ir_shift\\\[1\\\]\$_DFFE_PP_ SI )//
