@@ -129,15 +129,15 @@ Each domain has its own reset:
   frame in flight, because the datapath works from shadow copies taken at the
   frame start.
 * ``trst_n`` resets the TAP without any ``tck`` edge. The TAP state, the
-  instruction register, the MBIST_CTRL register and the ``tdo`` flop are flops
-  with a true asynchronous reset (``DFFASRHQNx1``), so that the TAP holds
-  Test-Logic-Reset, a BIST request of 0 and ``tdo`` at 0 from the moment
-  ``trst_n`` falls until the first ``tck`` edge after its release. All but the
-  ``tdo`` flop have a scan multiplexer in front of D. The release of ``trst_n`` is timed as
-  a ``tck`` input. The ``tdo`` flop leaves its reset on a falling edge, where
-  that budget ends, so its release is bounded by a ``tck`` period instead. A
-  proof shows that the TAP reaches no shift state within three rising edges of
-  the release, so the flop then loads the 0 that its reset holds.
+  instruction register, the MBIST_CTRL register, the ``tdo`` flop and the flop
+  that releases its reset are flops with a true asynchronous reset
+  (``DFFASRHQNx1``), so that the TAP holds Test-Logic-Reset, a BIST request of
+  0 and ``tdo`` at 0 from the moment ``trst_n`` falls until the first ``tck``
+  edge after its release. All but the ``tdo`` flop have a scan multiplexer in
+  front of D. The release of ``trst_n`` is timed as a ``tck`` input. The
+  falling-edge ``tdo`` flop takes its reset from the releasing flop, which
+  leaves reset at the first rising edge after ``trst_n``, so that the ``tdo``
+  flop's own release lands half a period from the edge that clocks it.
 * With ``scan_mode`` high the reset synchronisers are bypassed, so the reset pins
   control the flops directly.
 
