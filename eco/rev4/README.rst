@@ -4,8 +4,10 @@ Revision 4
 Revision 4 is the dry run of the metal-only ECO stage on release 1.2. It
 changes nothing but the revision that IDCODE and the ID register read, so a
 run of the whole stage and its sign-off can be judged against a known
-result. ``eco/rev3`` is the dry run on release 1.1 and runs only at release
-1.1's commits, where ``eco/base.sha256`` holds release 1.1's hashes.
+result. It runs only at the commits of release 1.2's layout, up to
+``8f2246d``, where ``eco/base.sha256`` holds release 1.2's hashes, and
+``eco/rev3``, the dry run on release 1.1, only at release 1.1's commits, up
+to ``c89a12c``. Neither is part of CI or the build.
 
 The change
 ----------
