@@ -14,21 +14,21 @@ suhl_sde,setup_slack_ns,0.027554
 suhl_sde,synth_cells,86372
 suhl_sde,timed_endpoints,223801
 suhl_sde,wire_length_um,743769
-suhl_sde-bist,bench_cycles,29888
+suhl_sde-bist,bench_cycles,329198
 suhl_sde-bist,bench_row_cycles,3843
-suhl_sde-bist,cell_area_um2,16082.9
+suhl_sde-bist,cell_area_um2,16134.6
 suhl_sde-bist,core_area_um2,59942.7
 suhl_sde-bist,die_area_um2,62624.7
-suhl_sde-bist,excepted_endpoints,292
-suhl_sde-bist,exceptions,22
-suhl_sde-bist,hold_slack_ns,0.008482
-suhl_sde-bist,max_delays_ns,3.38913
+suhl_sde-bist,excepted_endpoints,306
+suhl_sde-bist,exceptions,25
+suhl_sde-bist,hold_slack_ns,0.008158
+suhl_sde-bist,max_delays_ns,3.393
 suhl_sde-bist,period_ns,0.68
-suhl_sde-bist,power_mw,150.228
-suhl_sde-bist,setup_slack_ns,0.017588
-suhl_sde-bist,synth_cells,81892
-suhl_sde-bist,timed_endpoints,224402
-suhl_sde-bist,wire_length_um,733842
+suhl_sde-bist,power_mw,150.839
+suhl_sde-bist,setup_slack_ns,0.021546
+suhl_sde-bist,synth_cells,81129
+suhl_sde-bist,timed_endpoints,251512
+suhl_sde-bist,wire_length_um,722851
 suhl_sde-rev3,bench_cycles,93322
 suhl_sde-rev3,bench_row_cycles,3843
 suhl_sde-rev3,cell_area_um2,16126.3
@@ -61,16 +61,16 @@ suhl_sde-rev4,timed_endpoints,224402
 suhl_sde-rev4,wire_length_um,733841
 suhl_sde-stream,bench_cycles,93322
 suhl_sde-stream,bench_row_cycles,3843
-suhl_sde-stream,cell_area_um2,16082.9
+suhl_sde-stream,cell_area_um2,16134.6
 suhl_sde-stream,core_area_um2,59942.7
 suhl_sde-stream,die_area_um2,62624.7
-suhl_sde-stream,excepted_endpoints,292
-suhl_sde-stream,exceptions,22
-suhl_sde-stream,hold_slack_ns,0.008482
-suhl_sde-stream,max_delays_ns,3.38913
+suhl_sde-stream,excepted_endpoints,306
+suhl_sde-stream,exceptions,25
+suhl_sde-stream,hold_slack_ns,0.008158
+suhl_sde-stream,max_delays_ns,3.393
 suhl_sde-stream,period_ns,0.68
-suhl_sde-stream,power_mw,104.773
-suhl_sde-stream,setup_slack_ns,0.017588
-suhl_sde-stream,synth_cells,81892
-suhl_sde-stream,timed_endpoints,224402
-suhl_sde-stream,wire_length_um,733842
+suhl_sde-stream,power_mw,104.465
+suhl_sde-stream,setup_slack_ns,0.021546
+suhl_sde-stream,synth_cells,81129
+suhl_sde-stream,timed_endpoints,251512
+suhl_sde-stream,wire_length_um,722851

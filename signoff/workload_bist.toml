@@ -5,8 +5,8 @@
 # run; the bench's timing does not depend on the netlist.
 [power]
 workload = "test=bist"
-from_ns = 915.0
-to_ns = 2615.0
+from_ns = 2233.0
+to_ns = 3933.0
 
 # Release 1.2's power and drop targets, on each workload
 [[goal]]
