@@ -164,6 +164,18 @@ same figures as run 37 in both variants: 104.8 mW and 1.02 / 1.12% in
 streaming, 150.2 mW and 1.20 / 1.60% in BIST. The project's own report on
 the same build gave 105.5 mW and 150.6 mW over the same windows.
 
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 keeps the gates and the grid. Its record sign-off (run 54, and
+run 55 for the BIST window) gave 104.5 mW and 0.88 / 1.17% in streaming and
+150.8 mW and 1.41 / 1.72% in BIST, with the hot spot of BIST at the west end
+of the macro row's pin channel. The project's own report on the same build
+gave 105.1 mW and 151.3 mW. The bench's ``bist`` run now begins with a run
+that is aborted in its drain, so its first March C- element, and the window,
+starts at 2,233 ns in place of 915 ns; the BIST variant of the sign-off takes
+the window that the report prints.
+
 The macro saving rests on the kit's macro views, which charge every clock
 edge whatever the macro does, so a gated clock removes it. A compiled SRAM's
 idle clock power differs from these views, and so would the saving.

@@ -451,6 +451,136 @@ one that recorded them.
      - 0
      - 105,031
      - 12.4%
+   * - 43
+     - ``8f2246d``
+     - release 1.2 rebuilt on this machine, restored unknown-output check
+     - routed
+     - +14.2
+     - 0
+     - +8.5
+     - 0
+     - 105,031
+     - 12.4%
+   * - 44
+     - working tree
+     - mended RTL, ``scan_en`` free in shift
+     - routed
+     - -27.1
+     - -0.03
+     - +8.1
+     - 0
+     - n/a
+     - n/a
+   * - 45
+     - working tree
+     - ``tdo`` reset release bounded
+     - routed
+     - -106.7
+     - -0.11
+     - +8.5
+     - 0
+     - n/a
+     - n/a
+   * - 46
+     - working tree
+     - stitch takes ``tdo`` as a ``tck`` element
+     - routed
+     - +16.4
+     - 0
+     - +8.9
+     - 0
+     - n/a
+     - n/a
+   * - 47
+     - working tree
+     - run 46's build, sign-off of timing, crossings, structure
+     - routed
+     - +16.4
+     - 0
+     - +8.9
+     - 0
+     - n/a
+     - n/a
+   * - 48
+     - ``777cf71``
+     - ``tdo`` off the chains, revision ties below a macro
+     - routed
+     - +16.5
+     - 0
+     - +8.0
+     - 0
+     - 102,016
+     - 12.5%
+   * - 49
+     - ``777cf71``
+     - run 48's build, sign-off of slack and crossings
+     - routed
+     - +16.5
+     - 0
+     - +8.0
+     - 0
+     - 102,016
+     - 12.5%
+   * - 50
+     - ``b86871a``
+     - run 48's build, port margins and ``scan_en`` timing
+     - routed
+     - +16.5
+     - 0
+     - +8.0
+     - 0
+     - 102,016
+     - 12.5%
+   * - 51
+     - ``22d6784``
+     - first record sign-off, stopped at the view check
+     - routed
+     - +16.5
+     - 0
+     - +8.0
+     - 0
+     - 102,016
+     - 12.5%
+   * - 52
+     - ``22d6784``
+     - ``tdo`` reset released by a rising-edge flop
+     - routed
+     - +15.0
+     - 0
+     - +8.2
+     - 0
+     - 105,782
+     - 13.4%
+   * - 53
+     - ``22d6784``
+     - run 52's build, port margins and ``scan_en`` timing
+     - routed
+     - +15.0
+     - 0
+     - +8.2
+     - 0
+     - 105,782
+     - 13.4%
+   * - 54
+     - ``22d6784``
+     - record sign-off of both variants
+     - routed
+     - +15.0
+     - 0
+     - +8.2
+     - 0
+     - 105,782
+     - 13.4%
+   * - 55
+     - ``22d6784``
+     - BIST variant's power and drop over the new window
+     - routed
+     - +15.0
+     - 0
+     - +8.2
+     - 0
+     - 105,782
+     - 13.4%
 
 Records
 -------
@@ -477,3 +607,6 @@ Records
   power grid, scan and view fixes, the record sign-off of both workload
   variants, the proof count, the further DRC draws, the release run and the
   metal-only ECO's dry run on release 1.2 (``eco/rev4``).
+* ``13_release_1_3.rst``: runs 43 to 56, the repairs of release 1.3 at the
+  ports, the new layout's closure, the record sign-off of both variants and
+  the release run.
