@@ -179,7 +179,7 @@ register is 4 bits and captures ``0101``.
 Code       Instruction     Data register
 =========  ==============  ===================================================
 ``0001``   IDCODE          32 bits, ``[31:28]`` revision, ``[27:0]``
-                           ``0x5DE0001``. Release 1.1 reads ``0x25DE0001``.
+                           ``0x5DE0001``. Release 1.3 reads ``0x55DE0001``.
                            Selected after reset.
 ``1000``   MBIST_CTRL      2 bits: ``[0]`` REQ, ``[1]`` CHECKER. Capture loads
                            the current value, Update-DR the new one.
