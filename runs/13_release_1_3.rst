@@ -185,4 +185,19 @@ release 1.3, and a top level on the hand-off views.
 Release run (run 56)
 --------------------
 
-The release run had not ended when this record was written.
+Release 1.3 is commit ``2ed99db``. Run 56 is ``make signoff
+SIGNOFF_ARGS=--release`` from a clean clone of ``2ed99db`` beside the locked
+files, into an empty build folder, at ten sign-off jobs. The flow rebuilt run
+52's layout byte for byte (``final.def`` ``a8162a89...``, ``final.gds``
+``3d38561b...``), and every figure of both variants lies within 2% of runs 54
+and 55::
+
+  handoff: 18 files at 2ed99db (clean) in build/suhl_sde/handoff/manifest.toml
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS suhl_sde-stream: 31 passed; not applicable: frozen, antenna, levels
+  SIGNOFF PASS suhl_sde-bist: 31 passed; not applicable: frozen, antenna, levels
+  own checks: exit 0, log build/suhl_sde/logs/own_checks.log
+
+The BIST variant gave 150.8 mW and 1.72% on VSS, as run 55, and setup
++21.5 ps and hold +8.2 ps, as run 54.

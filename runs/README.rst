@@ -581,6 +581,16 @@ one that recorded them.
      - 0
      - 105,782
      - 13.4%
+   * - 56
+     - ``2ed99db``
+     - release run of release 1.3, clean clone, empty build folder
+     - routed
+     - +15.0
+     - 0
+     - +8.2
+     - 0
+     - 105,782
+     - 13.4%
 
 Records
 -------
