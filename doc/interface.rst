@@ -271,6 +271,13 @@ FIFO full                         no slot is issued without a credit, so the
                                   with ``res_ready`` held low the FIFO fills to
                                   2,044 to 2,048 results
 FIFO empty                        ``res_valid`` low until a result arrives
+ABORT and pixels                  a pixel taken at the ``clk`` edge after the
+                                  ``reg_clk`` edge that takes the ABORT write
+                                  counts as taken before the abort: it may
+                                  open, continue or close a frame, and its
+                                  errors and FRAMES count; the abort then cuts
+                                  the input, and ``pix_ready`` is low for the
+                                  two cycles after that pixel
 BIST request while streaming      steps 1 to 4 above; the cut frame gives a
                                   prefix of its results
 Line-buffer writer against        the writer stalls the input at the guard, so
