@@ -591,6 +591,16 @@ one that recorded them.
      - 0
      - 105,782
      - 13.4%
+   * - 57
+     - ``b251b35``
+     - rebuild of release 1.3's layout for the scan chain table
+     - routed
+     - +15.0
+     - 0
+     - +8.2
+     - 0
+     - 105,782
+     - 13.4%
 
 Records
 -------
@@ -617,6 +627,6 @@ Records
   power grid, scan and view fixes, the record sign-off of both workload
   variants, the proof count, the further DRC draws, the release run and the
   metal-only ECO's dry run on release 1.2 (``eco/rev4``).
-* ``13_release_1_3.rst``: runs 43 to 56, the repairs of release 1.3 at the
-  ports, the new layout's closure, the record sign-off of both variants and
-  the release run.
+* ``13_release_1_3.rst``: runs 43 to 57, the repairs of release 1.3 at the
+  ports, the new layout's closure, the record sign-off of both variants, the
+  release run and the rebuild for the scan chain table.
